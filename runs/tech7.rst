@@ -12,10 +12,10 @@ The script reported the removals below.
 =============================  ========  ==================================================
 File                           Removed   Items
 =============================  ========  ==================================================
-technology LEF                 11        layers V7, M8, V8, M9, V9; vias VIA78, VIA89,
-                                         VIA9Pad; via rules M8_M7, M9_M8, Pad_M9
+technology LEF                 12        layers V7, M8, V8, M9, V9, Pad; vias VIA78,
+                                         VIA89, VIA9Pad; via rules M8_M7, M9_M8, Pad_M9
 ``setRC.tcl``                  2         via resistances of V7 and V8
-``openRoad/make_tracks.tcl``   2         tracks of M8 and M9
+``openRoad/make_tracks.tcl``   3         tracks of M8, M9 and Pad
 ``KLayout/asap7.lyt``          17        layer map entries of M8, M9, V7, V8, V9 (drawing,
                                          label, pin), connections M7-V7-M8, M8-V8-M9,
                                          M9-V9-Pad, and their symbols
@@ -24,9 +24,9 @@ technology LEF                 11        layers V7, M8, V8, M9, V9; vias VIA78, 
 =============================  ========  ==================================================
 
 The only text added is the derived LEF's name, in ``config.mk`` and in the
-``lef-files`` entry of the ``.lyt``. The Pad layer stays in the LEF, because it is
-not one of the removed layers, but no via reaches it any more and no stage routes
-on it. The extraction rules (``rcx_patterns.rules``) are linked unchanged. They
+``lef-files`` entry of the ``.lyt``. Pad, the kit's bump layer above M9, has no
+GDS layer in the map and no via once V9 is gone, and it is removed too, for the
+reason given in section 3. The extraction rules (``rcx_patterns.rules``) are linked unchanged. They
 describe ten layers, and OpenRCX read them without complaint on the derived
 technology, since no wire lies above M7.
 
@@ -43,11 +43,38 @@ merge all completed::
     [INFO RCX-0443] 441 nets finished
 
 The merged GDS carried GDS layers 19 to 70 and the cell layers, and nothing on
-75, 80, 85, 90 or 95. Detailed routing treats Pad as a layer without a via, so a
-routing layer directly above another was not a problem for TritonRoute.
+75, 80, 85, 90 or 95. This check used the first version of the script, which
+kept Pad, and the example put no wire on M7 (section 3).
 
 2. Not checked
 --------------
 
 The flow's KLayout DRC deck was not run on the derived platform, and LVS was
 not run. Both are left for the sign-off run on the routed block.
+
+3. Pad layer and track assignment
+---------------------------------
+
+With Pad kept, detailed routing of the block crashed at the start of track
+assignment on every database, placed ones included
+(``runs/clock_tree_and_route.rst``)::
+
+    [INFO DRT-0181] Start track assignment.
+    Signal 11 received
+     2# drt::FlexTAWorker::assignIroute_availTracks(drt::taPin*, int&, int&, int&)
+
+The detailed router numbers cut and routing layers alternately, and puts a cut
+layer of its own, which has no via, between two routing layers that are
+adjacent in the LEF. Pad, a routing layer, then stood right above M7 with such a
+cut layer between them. For a wire on a unidirectional layer, track assignment
+reads the default via of the cut layer above it to keep vias inside the die,
+and for an M7 wire that via did not exist. The kit's example had no wire on M7,
+so it routed.
+
+Pad is therefore removed with the upper layers. The global routes of the
+routed-timing database were written to DEF, read again with the technology LEF
+without Pad, and routed: track assignment completed (287,379 vertical and
+217,262 horizontal wires) and detailed routing started its first iteration::
+
+    [INFO DRT-0182] Complete track assignment.
+    [INFO DRT-0194] Start detail routing.

@@ -9,7 +9,10 @@ import re
 import sys
 from pathlib import Path
 
-REMOVED_LAYERS = {"M8", "M9", "V7", "V8", "V9"}
+# Pad has no GDS layer and no via once V9 is gone. Left as a routing layer right
+# above M7, it makes the detailed router insert a cut layer without a via, and
+# track assignment crashes on the first M7 wire.
+REMOVED_LAYERS = {"M8", "M9", "V7", "V8", "V9", "Pad"}
 REMOVED_GDS = {"75", "80", "85", "90", "95"}
 TECH_LEF = "lef/asap7_tech_1x_201209.lef"
 TECH_LEF_7 = "lef/asap7_tech_7lm.lef"
