@@ -46,8 +46,9 @@ PLACE_SCRIPTS := $(addprefix $(FLOW)/scripts/,settings.tcl place.tcl) \
   $(wildcard $(FLOW)/scripts/scan_stitch.tcl)
 
 CTS_SCRIPTS   := $(addprefix $(FLOW)/scripts/,settings.tcl cts.tcl)
-ROUTE_SCRIPTS := $(addprefix $(FLOW)/scripts/,settings.tcl route.tcl)
-FINAL_SCRIPTS := $(addprefix $(FLOW)/scripts/,settings.tcl final.tcl)
+ROUTE_SCRIPTS := $(addprefix $(FLOW)/scripts/,settings.tcl timing.tcl route.tcl)
+ECO_SCRIPTS   := $(addprefix $(FLOW)/scripts/,settings.tcl timing.tcl eco.tcl)
+FINAL_SCRIPTS := $(addprefix $(FLOW)/scripts/,settings.tcl timing.tcl final.tcl)
 
 TECH_HASH      := $(call hash,$(TECH_INPUTS))
 SYNTH_HASH     := $(call hash,$(SYNTH_INPUTS),$(TECH_HASH) $(DONT_USE) $(SYNTH_HIERARCHICAL))
@@ -55,7 +56,8 @@ FLOORPLAN_HASH := $(call hash,$(FLOORPLAN_SCRIPTS) $(SDC),$(SYNTH_HASH))
 PLACE_HASH     := $(call hash,$(PLACE_SCRIPTS) $(SDC),$(FLOORPLAN_HASH))
 CTS_HASH       := $(call hash,$(CTS_SCRIPTS) $(SDC),$(PLACE_HASH))
 ROUTE_HASH     := $(call hash,$(ROUTE_SCRIPTS) $(SDC),$(CTS_HASH))
-FINAL_HASH     := $(call hash,$(FINAL_SCRIPTS) $(SDC),$(ROUTE_HASH))
+ECO_HASH       := $(call hash,$(ECO_SCRIPTS) $(SDC),$(ROUTE_HASH))
+FINAL_HASH     := $(call hash,$(FINAL_SCRIPTS) $(SDC),$(ECO_HASH))
 
 # A stamp without its output is stale.
 forget = $(if $(wildcard $(2)),,$(shell rm -f $(1).*))
@@ -65,17 +67,19 @@ $(call forget,$(STAMPS)/floorplan,$(BUILD)/pdn.odb)
 $(call forget,$(STAMPS)/place,$(BUILD)/place.odb)
 $(call forget,$(STAMPS)/cts,$(BUILD)/cts.odb)
 $(call forget,$(STAMPS)/route,$(BUILD)/route.odb)
+$(call forget,$(STAMPS)/eco,$(BUILD)/eco.odb)
 $(call forget,$(STAMPS)/final,$(BUILD)/final.gds)
 
 STAGE_ENV := IVY_BUILD=$(BUILD) IVY_TECH=$(TECH) IVY_SDC="$(SDC)"
 
-.PHONY: tech synth floorplan place cts route final check ci ir congestion picture early clean hashes
+.PHONY: tech synth floorplan place cts route eco final check ci ir congestion picture early clean hashes
 tech:      $(TECH)/stamp.$(TECH_HASH)
 synth:     $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 place:     $(STAMPS)/place.$(PLACE_HASH)
 cts:       $(STAMPS)/cts.$(CTS_HASH)
 route:     $(STAMPS)/route.$(ROUTE_HASH)
+eco:       $(STAMPS)/eco.$(ECO_HASH)
 final:     $(STAMPS)/final.$(FINAL_HASH)
 
 # ------------------------------------------------------------------------------
@@ -128,7 +132,7 @@ $(STAMPS)/place.$(PLACE_HASH): | $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 # Clock trees, hold repair
 # ------------------------------------------------------------------------------
 $(STAMPS)/cts.$(CTS_HASH): | $(STAMPS)/place.$(PLACE_HASH)
-	rm -f $(STAMPS)/cts.* $(STAMPS)/route.* $(STAMPS)/final.*
+	rm -f $(STAMPS)/cts.* $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/final.*
 	$(STAGE_ENV) $(OPENROAD) $(FLOW)/scripts/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
 	echo $(CTS_HASH) > $@
 
@@ -136,14 +140,22 @@ $(STAMPS)/cts.$(CTS_HASH): | $(STAMPS)/place.$(PLACE_HASH)
 # Global and detailed routing
 # ------------------------------------------------------------------------------
 $(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/cts.$(CTS_HASH)
-	rm -f $(STAMPS)/route.* $(STAMPS)/final.*
+	rm -f $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/final.*
 	$(STAGE_ENV) $(OPENROAD) $(FLOW)/scripts/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 	echo $(ROUTE_HASH) > $@
 
 # ------------------------------------------------------------------------------
+# Timing repair on the routed database
+# ------------------------------------------------------------------------------
+$(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
+	rm -f $(STAMPS)/eco.* $(STAMPS)/final.*
+	$(STAGE_ENV) $(OPENROAD) $(FLOW)/scripts/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
+	echo $(ECO_HASH) > $@
+
+# ------------------------------------------------------------------------------
 # Fill, final views and GDS
 # ------------------------------------------------------------------------------
-$(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
+$(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/eco.$(ECO_HASH)
 	rm -f $(STAMPS)/final.*
 	$(STAGE_ENV) $(OPENROAD) $(FLOW)/scripts/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
 	echo $(FINAL_HASH) > $@
@@ -186,4 +198,5 @@ hashes:
 	@echo "place     $(PLACE_HASH)"
 	@echo "cts       $(CTS_HASH)"
 	@echo "route     $(ROUTE_HASH)"
+	@echo "eco       $(ECO_HASH)"
 	@echo "final     $(FINAL_HASH)"

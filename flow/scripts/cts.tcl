@@ -134,6 +134,114 @@ foreach iterm $macro_clocks {
   incr index
 }
 
+# ------------------------------------------------------------------------------
+# Leaf balancing
+# ------------------------------------------------------------------------------
+# The tree builder leaves clk_core spread over about 140 ps at SS: the west
+# branch has one more stage, the subtrees below some clock gates run deeper,
+# and the SRAM buffers differ in wire. The sinks' arrival at SS is measured,
+# and the few subtrees whose sinks all arrive late are fed from the net one
+# level up. Raising loads the upper net, so it is done in two passes only.
+# Then, in rounds, every subtree whose sinks all arrive more than the window
+# before the latest sink gets a delay buffer at its input.
+set balance_window 45e-12
+set delay_master   [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} { return $iterm }
+  }
+  return NULL
+}
+
+proc is_buffer {inst} {
+  return [string match BUFx* [[$inst getMaster] getName]]
+}
+
+set delay_index 0
+
+# Sink arrivals at SS, and the earliest and latest sink below each tree node
+proc measure_sinks {} {
+  global node_min node_max node_parent sorted_arrivals
+  estimate_parasitics -placement
+  array unset node_min
+  array unset node_max
+  array unset node_parent
+  set arrivals {}
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set arrival [expr {[get_property $pin arrival_max_rise] * 1e-12}]
+    lappend arrivals $arrival
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set input [clock_input $inst]
+      if {$input eq "NULL"} break
+      if {![info exists node_min($inst)] || $arrival < $node_min($inst)} { set node_min($inst) $arrival }
+      if {![info exists node_max($inst)] || $arrival > $node_max($inst)} { set node_max($inst) $arrival }
+      set net [$input getNet]
+      set upper [$net getFirstOutput]
+      set node_parent($inst) [expr {$upper eq "NULL" ? "NULL" : [$upper getInst]}]
+    }
+  }
+  set sorted_arrivals [lsort -real $arrivals]
+  set early [lindex $sorted_arrivals 0]
+  set late  [lindex $sorted_arrivals end]
+  puts [format "balance  sinks %d  %.1f to %.1f ps  spread %.1f ps" \
+    [llength $sorted_arrivals] [expr {$early * 1e12}] [expr {$late * 1e12}] [expr {($late - $early) * 1e12}]]
+  return [expr {$late - $early}]
+}
+
+# Late subtrees, in two passes: fed from the net one level up
+for {set pass 1} {$pass <= 2} {incr pass} {
+  measure_sinks
+  set count [llength $sorted_arrivals]
+  set high  [expr {[lindex $sorted_arrivals [expr {int($count * 0.975)}]] + 15e-12}]
+  set raised 0
+  foreach inst [array names node_min] {
+    set parent $node_parent($inst)
+    if {$node_min($inst) <= $high || $parent eq "NULL" || ![is_buffer $parent]} continue
+    if {$node_min($parent) > $high} continue
+    set upper [[clock_input $parent] getNet]
+    if {[$upper getFirstOutput] eq "NULL"} continue
+    set input [clock_input $inst]
+    $input disconnect
+    $input connect $upper
+    incr raised
+  }
+  puts [format "balance  %d subtrees above %.1f ps raised one level" $raised [expr {$high * 1e12}]]
+}
+
+# Early subtrees, in rounds: one delay buffer each at their input
+for {set round 1} {$round <= 8} {incr round} {
+  if {[measure_sinks] <= $balance_window} break
+  set low [expr {[lindex $sorted_arrivals end] - $balance_window}]
+  set delayed 0
+  foreach inst [array names node_min] {
+    set parent $node_parent($inst)
+    if {$node_max($inst) >= $low} continue
+    if {$parent ne "NULL" && [info exists node_max($parent)] && $node_max($parent) < $low} continue
+    set input [clock_input $inst]
+    set net   [$input getNet]
+    set buffer [odb::dbInst_create $block $delay_master clkbuf_delay_$delay_index]
+    set delay_net [odb::dbNet_create $block clknet_delay_$delay_index]
+    $delay_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    $input disconnect
+    $input connect $delay_net
+    [$buffer findITerm Y] connect $delay_net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr delay_index
+    incr delayed
+  }
+  puts [format "balance  round %d  %d subtrees below %.1f ps delayed" $round $delayed [expr {$low * 1e12}]]
+  detailed_placement
+}
+measure_sinks
+
 detailed_placement
 global_connect
 save_stage tree
@@ -152,9 +260,10 @@ timing_summary tree
 # ------------------------------------------------------------------------------
 # Setup and hold repair
 # ------------------------------------------------------------------------------
-# The SDC's hold uncertainty is 8 ps; 5 ps more covers the change from
-# estimated to routed parasitics.
-repair_timing -setup -repair_tns 100
+# Setup lost about 95 ps from estimated to global-route parasitics on the
+# first pass, so setup is repaired with 30 ps to spare. The SDC's hold
+# uncertainty is 8 ps, and 5 ps more covers the same change for hold.
+repair_timing -setup -setup_margin 30 -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement
 optimize_mirroring

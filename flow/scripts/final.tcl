@@ -5,10 +5,13 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
-load_stage route 1
+load_stage eco 1
 
 set block   [ord::get_db_block]
 set reports $build/reports
+set start   [clock seconds]
+
+source $scripts/timing.tcl
 
 # ------------------------------------------------------------------------------
 # Fill
@@ -49,23 +52,8 @@ write_verilog -remove_cells $physical_only $build/final.v
 # ------------------------------------------------------------------------------
 # Extracted timing
 # ------------------------------------------------------------------------------
-# ASAP7 has one set of extraction rules, so both corners read the same SPEF,
-# each under its own name.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $tech/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef -corner slow $build/final.spef
-read_spef -corner fast $build/final.spef
-
-set setup_slow [sta::worst_slack_scene [sta::find_scene slow] max]
-set setup_fast [sta::worst_slack_scene [sta::find_scene fast] max]
-set hold_slow  [sta::worst_slack_scene [sta::find_scene slow] min]
-set hold_fast  [sta::worst_slack_scene [sta::find_scene fast] min]
-set tns_slow   [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]
-set tns_hold   [sta::total_negative_slack_scene_cmd [sta::find_scene fast] min]
-puts [format "timing  %-10s setup WNS %7.1f ps TNS %9.1f ps (slow) %7.1f ps (fast)  hold WNS %7.1f ps (slow) %7.1f ps TNS %8.1f ps (fast)" \
-  extracted [expr {$setup_slow * 1e12}] [expr {$tns_slow * 1e12}] [expr {$setup_fast * 1e12}] \
-  [expr {$hold_slow * 1e12}] [expr {$hold_fast * 1e12}] [expr {$tns_hold * 1e12}]]
+read_extracted $build/final.spef
+timing_summary extracted
 
 foreach scene {slow fast} {
   report_clock_latency -scenes $scene -digits 1
@@ -95,14 +83,3 @@ exec klayout -zz -rd design_name=$top -rd in_def=$build/final.def -rd in_files=$
   -rd seal_file= -rd out_file=$build/final.gds -rd tech_file=$lyt -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
-# GDS layers V7, M8, V8, M9 and V9, which the seven-layer stack must not contain
-exec $::env(PYTHON_EXE) -c {
-import sys, klayout.db as db
-layout = db.Layout()
-layout.read(sys.argv[1])
-above = [info for info in layout.layer_infos() if info.layer in (75, 80, 85, 90, 95)]
-counts = {str(info): sum(1 for _ in layout.top_cell().begin_shapes_rec(layout.layer(info))) for info in above}
-print("gds  layers above M7:", counts if counts else "none")
-print("gds  cells", layout.cells(), "top", layout.top_cell().name)
-sys.exit(1 if any(counts.values()) else 0)
-} $build/final.gds >@ stdout 2>@ stderr

@@ -10,19 +10,7 @@ load_stage cts 1
 set reports $build/reports
 set start   [clock seconds]
 
-proc timing_summary {label} {
-  global start
-  set setup_slow [sta::worst_slack_scene [sta::find_scene slow] max]
-  set setup_fast [sta::worst_slack_scene [sta::find_scene fast] max]
-  set hold_slow  [sta::worst_slack_scene [sta::find_scene slow] min]
-  set hold_fast  [sta::worst_slack_scene [sta::find_scene fast] min]
-  set tns_slow   [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]
-  set tns_hold   [sta::total_negative_slack_scene_cmd [sta::find_scene fast] min]
-  puts [format "timing  %-10s %5.1f min  setup WNS %7.1f ps TNS %9.1f ps (slow) %7.1f ps (fast)  hold WNS %7.1f ps (slow) %7.1f ps TNS %8.1f ps (fast)" \
-    $label [expr {([clock seconds] - $start) / 60.0}] \
-    [expr {$setup_slow * 1e12}] [expr {$tns_slow * 1e12}] [expr {$setup_fast * 1e12}] \
-    [expr {$hold_slow * 1e12}] [expr {$hold_fast * 1e12}] [expr {$tns_hold * 1e12}]]
-}
+source $scripts/timing.tcl
 
 # ------------------------------------------------------------------------------
 # Global route
