@@ -8,7 +8,8 @@ FLOW           := $(MAKE) --no-print-directory -f flow/Makefile
 PLACED         := build/flow/place.odb
 
 .PHONY: ci function bench model tech synth floorplan place check-floorplan early clean \
-        own-checks xcheck scan-shift slvt-share power-share
+        own-checks xcheck scan-shift slvt-share power-share \
+        final signoff signoff-run final-checks skew gds-layers views
 
 # ------------------------------------------------------------------------------
 # Landing checks
@@ -16,9 +17,9 @@ PLACED         := build/flow/place.odb
 ci:
 	bash scripts/ci.sh
 
-# Lock, design description, testbench and mutants, as CI runs them
+# Lock, design description, testbench, mutants and coverage, as CI runs them
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
@@ -44,7 +45,8 @@ early: place
 # ------------------------------------------------------------------------------
 # Own checks of targets that sign-off does not measure
 # ------------------------------------------------------------------------------
-CHECKS := build/checks
+CHECKS   := build/checks
+CHECK_DB ?= $(PLACED)
 
 own-checks: xcheck scan-shift slvt-share power-share
 
@@ -52,14 +54,52 @@ xcheck: synth
 	bash scripts/xcheck.sh build/flow/synth.v $(CHECKS)/xcheck
 
 scan-shift: place
-	bash scripts/scan_shift.sh $(PLACED) build/flow/scan_chains.txt $(CHECKS)/scan_shift
+	bash scripts/scan_shift.sh $(CHECK_DB) build/flow/scan_chains.txt $(CHECKS)/scan_shift
 
 slvt-share: place
 	tclsh scripts/slvt_share.tcl build/flow/synth.v
-	SLVT_SHARE_INPUT=$(PLACED) openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
+	SLVT_SHARE_INPUT=$(CHECK_DB) openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
 
 power-share: place
-	POWER_SHARE_INPUT=$(PLACED) openroad -no_init -exit -threads 1 scripts/power_share.tcl
+	POWER_SHARE_INPUT=$(CHECK_DB) openroad -no_init -exit -threads 1 scripts/power_share.tcl
+
+# ------------------------------------------------------------------------------
+# Layout to GDS, sign-off and hand-off views
+# ------------------------------------------------------------------------------
+FINAL     := build/flow/final.odb
+STAGE_ENV := IVY_BUILD=$(CURDIR)/build/flow IVY_TECH=$(CURDIR)/build/tech7 \
+             IVY_SDC=$(CURDIR)/flow/constraints/ivy_sft_func.sdc
+
+cts route eco final:
+	$(FLOW) $@
+
+# Only SIGNOFF PASS passes, so that an open run leaves make signoff failed.
+signoff-run: final
+	mkdir -p build/signoff
+	$(SIGNOFF) 2>&1 | tee build/signoff/ivy_sft.log
+	tail -1 build/signoff/ivy_sft.log | grep -qx 'SIGNOFF PASS'
+
+final-checks: final
+	$(MAKE) --no-print-directory own-checks CHECK_DB=$(FINAL) || status=1; \
+	$(MAKE) --no-print-directory skew gds-layers || status=1; \
+	exit $${status:-0}
+
+# make skew SKEW_STAGE=cts judges the clock-tree database on estimated wires
+SKEW_STAGE ?= final
+
+skew: $(SKEW_STAGE)
+	CLOCK_SKEW_INPUT=build/flow/$(SKEW_STAGE).odb \
+	CLOCK_SKEW_SPEF=$(if $(filter final,$(SKEW_STAGE)),build/flow/final.spef) $(STAGE_ENV) \
+	  openroad -no_init -exit -threads 4 scripts/clock_skew.tcl
+
+gds-layers: final
+	$(PYTHON_EXE) scripts/gds_layers.py build/flow/final.gds
+
+views: final
+	$(FLOW) views
+
+signoff:
+	bash scripts/signoff.sh
 
 clean:
-	rm -rf build/flow build/tech7 build/signoff
+	rm -rf build/flow build/tech7 build/signoff build/views build/checks

@@ -49,6 +49,8 @@ CTS_SCRIPTS   := $(addprefix $(FLOW)/scripts/,settings.tcl cts.tcl)
 ROUTE_SCRIPTS := $(addprefix $(FLOW)/scripts/,settings.tcl timing.tcl route.tcl)
 ECO_SCRIPTS   := $(addprefix $(FLOW)/scripts/,settings.tcl timing.tcl eco.tcl)
 FINAL_SCRIPTS := $(addprefix $(FLOW)/scripts/,settings.tcl timing.tcl final.tcl)
+VIEWS_SCRIPTS := $(addprefix $(FLOW)/scripts/,settings.tcl views.tcl)
+VIEWS         ?= $(ROOT)/build/views
 
 TECH_HASH      := $(call hash,$(TECH_INPUTS))
 SYNTH_HASH     := $(call hash,$(SYNTH_INPUTS),$(TECH_HASH) $(DONT_USE) $(SYNTH_HIERARCHICAL))
@@ -58,6 +60,7 @@ CTS_HASH       := $(call hash,$(CTS_SCRIPTS) $(SDC),$(PLACE_HASH))
 ROUTE_HASH     := $(call hash,$(ROUTE_SCRIPTS) $(SDC),$(CTS_HASH))
 ECO_HASH       := $(call hash,$(ECO_SCRIPTS) $(SDC),$(ROUTE_HASH))
 FINAL_HASH     := $(call hash,$(FINAL_SCRIPTS) $(SDC),$(ECO_HASH))
+VIEWS_HASH     := $(call hash,$(VIEWS_SCRIPTS) $(SDC),$(FINAL_HASH))
 
 # A stamp without its output is stale.
 forget = $(if $(wildcard $(2)),,$(shell rm -f $(1).*))
@@ -69,10 +72,11 @@ $(call forget,$(STAMPS)/cts,$(BUILD)/cts.odb)
 $(call forget,$(STAMPS)/route,$(BUILD)/route.odb)
 $(call forget,$(STAMPS)/eco,$(BUILD)/eco.odb)
 $(call forget,$(STAMPS)/final,$(BUILD)/final.gds)
+$(call forget,$(STAMPS)/views,$(VIEWS)/ivy_sft_fast.lib)
 
 STAGE_ENV := IVY_BUILD=$(BUILD) IVY_TECH=$(TECH) IVY_SDC="$(SDC)"
 
-.PHONY: tech synth floorplan place cts route eco final check ci ir congestion picture early clean hashes
+.PHONY: tech synth floorplan place cts route eco final views check ci ir congestion picture early clean hashes
 tech:      $(TECH)/stamp.$(TECH_HASH)
 synth:     $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -81,6 +85,7 @@ cts:       $(STAMPS)/cts.$(CTS_HASH)
 route:     $(STAMPS)/route.$(ROUTE_HASH)
 eco:       $(STAMPS)/eco.$(ECO_HASH)
 final:     $(STAMPS)/final.$(FINAL_HASH)
+views:     $(STAMPS)/views.$(VIEWS_HASH)
 
 # ------------------------------------------------------------------------------
 # Technology
@@ -156,9 +161,18 @@ $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
 # Fill, final views and GDS
 # ------------------------------------------------------------------------------
 $(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/eco.$(ECO_HASH)
-	rm -f $(STAMPS)/final.*
+	rm -f $(STAMPS)/final.* $(STAMPS)/views.*
 	$(STAGE_ENV) $(OPENROAD) $(FLOW)/scripts/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
 	echo $(FINAL_HASH) > $@
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+$(STAMPS)/views.$(VIEWS_HASH): | $(STAMPS)/final.$(FINAL_HASH)
+	rm -f $(STAMPS)/views.*
+	mkdir -p $(VIEWS)
+	IVY_VIEWS=$(VIEWS) $(STAGE_ENV) $(OPENROAD) $(FLOW)/scripts/views.tcl 2>&1 | tee $(BUILD)/logs/views.log
+	echo $(VIEWS_HASH) > $@
 
 # ------------------------------------------------------------------------------
 # Checks on the placed design
@@ -200,3 +214,4 @@ hashes:
 	@echo "route     $(ROUTE_HASH)"
 	@echo "eco       $(ECO_HASH)"
 	@echo "final     $(FINAL_HASH)"
+	@echo "views     $(VIEWS_HASH)"
