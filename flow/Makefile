@@ -76,7 +76,7 @@ $(call forget,$(STAMPS)/views,$(VIEWS)/ivy_sft_fast.lib)
 
 STAGE_ENV := IVY_BUILD=$(BUILD) IVY_TECH=$(TECH) IVY_SDC="$(SDC)"
 
-.PHONY: tech synth floorplan place cts route eco final views check ci ir congestion picture early clean hashes
+.PHONY: tech synth floorplan place cts route eco final views check ci ir congestion picture picture-final early clean hashes
 tech:      $(TECH)/stamp.$(TECH_HASH)
 synth:     $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -198,6 +198,10 @@ congestion: place
 picture: place
 	QT_QPA_PLATFORM=offscreen IVY_PICTURE=$(BUILD)/placed.png $(STAGE_ENV) \
 	  $(OPENROAD) $(FLOW)/scripts/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+picture-final: final
+	QT_QPA_PLATFORM=offscreen IVY_PICTURE=$(BUILD)/routed.png IVY_PICTURE_STAGE=final $(STAGE_ENV) \
+	  $(OPENROAD) $(FLOW)/scripts/picture.tcl > $(BUILD)/logs/picture_final.log 2>&1
 
 early: place
 	cd $(ROOT) && signoff run signoff/ivy_sft.toml --early $(BUILD)/place.odb --out $(BUILD)/early

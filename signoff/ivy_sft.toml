@@ -8,10 +8,13 @@ design  = "design.json"
 # ------------------------------------------------------------------------------
 # Built views
 # ------------------------------------------------------------------------------
+[vars]
+flow = "build/flow"                 # the flow's output folder; -D flow=... for another build
+
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+odb   = "$flow/final.odb"
+gds   = "$flow/final.gds"
 
 # ------------------------------------------------------------------------------
 # Memories

@@ -1,5 +1,5 @@
 # ==============================================================================
-# picture.tcl : layout picture of the placed design
+# picture.tcl : layout picture of a placed or routed design
 # ==============================================================================
 
 # Run with QT_QPA_PLATFORM=offscreen. The script loads the design, then enters
@@ -7,7 +7,8 @@
 
 if {![gui::enabled]} {
   source [file join [file dirname [info script]] settings.tcl]
-  read_db $build/place.odb
+  set stage [expr {[info exists ::env(IVY_PICTURE_STAGE)] ? $::env(IVY_PICTURE_STAGE) : "place"}]
+  read_db $build/$stage.odb
   gui::show "source [file normalize [info script]]" false
 } else {
   gui::clear_highlights -1
