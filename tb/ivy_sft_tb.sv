@@ -1381,6 +1381,79 @@ module ivy_sft_tb;
     send_expect(forward(new_key(a, b), 2, 0, 10'h1DE), FWD_DISPLACE, "new flow with an idle stash entry");
     settle("idle stash");
     sweep_flows("idle stash");
+
+    landed_stash_entry_reused();
+  endtask
+
+  // A victim written into its reserved stash entry ends the relocation, and
+  // the entry is then an ordinary one. Chain ends fill the stash from entry 0
+  // up to the target, which is entry 17 at the full depth so that the upper
+  // index bit is used. The target alone is left to go idle. The next
+  // displacement must reserve it, and a second new flow behind it must take
+  // the entry above.
+  task automatic landed_stash_entry_reused();
+    logic [103:0] members [$];
+    logic [103:0] target_flow;
+    logic [31:0]  status;
+    int           target;
+    int           start;
+    int           epoch;
+    int           displaced;
+    int           a;
+    int           b;
+
+    $display("CASE landed_stash_entry_reused");
+    pulse_core_reset(300);
+    after_core_reset("landed stash setup");
+    target = (model.stash_depth > 18) ? 17 : model.stash_depth - 2;
+    a = $urandom_range(255);
+    b = $urandom_range(255);
+    fill_pair(a, b, members, 6);
+
+    // One chain end per stash entry, up to the target
+    for (int k = 0; k <= target; k++) begin
+      logic [103:0] key;
+      key = new_key(a, b);
+      members.push_back(key);
+      send_expect(forward(key, 2, 0, 10'(k)), FWD_DISPLACE, "landed stash setup");
+      settle("landed stash setup");
+    end
+    read_status(status, start);
+    if (status[12:8] != target + 1)
+      fail($sformatf("landed stash setup: STASH_COUNT %0d, expected %0d", status[12:8], target + 1));
+    target_flow = '0;
+    foreach (members[i]) begin
+      flow_t flow;
+      flow = model.flow_of(members[i]);
+      if (flow.located && flow.location == stash_location(target)) target_flow = members[i];
+    end
+    if (target_flow == '0) fail($sformatf("landed stash setup: no flow located in stash[%0d]", target));
+
+    // Two epochs without an idle flow, then the sweep finishes
+    write_epoch_cycles(300);
+    wait_epoch(start + 2, "landed stash setup");
+    write_epoch_cycles(EPOCH_CYCLES_RESET);
+    wait_sweep_done("landed stash setup");
+
+    foreach (members[i])
+      if (members[i] != target_flow) send(forward(members[i], 2, 0, recorded_instance(members[i], 0)));
+    drain();
+    write_idle_epochs(2);
+    read_status(status, epoch);
+
+    displaced = status_seen[FWD_DISPLACE];
+    send(forward(new_key(a, b), 2, 0, 10'h2D1));
+    send(forward(new_key(a, b), 2, 0, 10'h2D2));
+    drain();
+    if (status_seen[FWD_DISPLACE] != displaced + 1)
+      fail("landed stash entry: the first new flow was not displaced");
+    if (last_decision.status != FWD_STASH || last_decision.location != stash_location(target + 1))
+      fail($sformatf("landed stash entry: second new flow %s at %s, expected FWD_STASH at %s",
+                     status_name(last_decision.status), location_name(last_decision.location),
+                     location_name(stash_location(target + 1))));
+    settle("landed stash entry");
+    $display("CASE landed_stash_entry_reused stash[%0d] idle at epoch %0d, reserved again", target, epoch);
+    sweep_flows("landed stash entry");
   endtask
 
   task automatic test_full();
@@ -1434,6 +1507,27 @@ module ivy_sft_tb;
       read_status(status, epoch);
       if (++tries > 2000) fail($sformatf("%s: epoch stuck at %0d", what, epoch));
     end while (epoch < target);
+  endtask
+
+  // With the sweep finished, an EPOCH_CYCLES of 1 advances the epoch at once
+  task automatic advance_epoch(input string what);
+    logic [31:0] status;
+    int          epoch;
+    read_status(status, epoch);
+    write_epoch_cycles(1);
+    wait_epoch(epoch + 1, what);
+    write_epoch_cycles(EPOCH_CYCLES_RESET);
+  endtask
+
+  task automatic wait_sweep_done(input string what);
+    logic [31:0] status;
+    int          epoch;
+    int          tries;
+    tries = 0;
+    do begin
+      read_status(status, epoch);
+      if (++tries > 200) fail($sformatf("%s: STATUS.SWEEP_DONE still 0", what));
+    end while (!status[20]);
   endtask
 
   bit polling;
@@ -1790,6 +1884,95 @@ module ivy_sft_tb;
     write_epoch_cycles(EPOCH_CYCLES_RESET);
     settle("aging");
     check_counters("aging");
+
+    stash_retry_round_robin();
+  endtask
+
+  // Retries alternate with sweep steps and take the valid stash entries in
+  // turn, so with two entries each one is retried within four free cycles.
+  // Two bucket pairs above index 127 keep one chain end each in the stash,
+  // and the sweep writes nothing in its first 256 cycles. At an epoch advance
+  // one bank way of the first pair turns idle, and the first pair's chain end
+  // must stand in a bank when it is looked up about 60 cycles later, long
+  // before the sweep ends. Each round delays its advance by one more clk_reg
+  // cycle, so the rounds meet the retry turn at different phases.
+  //
+  // The advance is made with EPOCH_CYCLES at 400, not 1. The last advance is
+  // more than 400 cycles back, so the epoch still moves at once, but it is
+  // not due again within the window, and no forced slot breaks the
+  // alternation of free cycles.
+  task automatic stash_retry_round_robin();
+    logic [103:0] movers [$];
+    logic [103:0] holders [$];
+    int           a [2];
+    int           b [2];
+
+    $display("CASE stash_retry_round_robin");
+    pulse_core_reset(300);
+    after_core_reset("retry round robin setup");
+    write_idle_epochs(2);
+    for (int p = 0; p < 2; p++) begin
+      a[p] = 128 + 64 * p + $urandom_range(63);
+      b[p] = 128 + 64 * p + $urandom_range(63);
+    end
+    fill_pair(a[1], b[1], holders, 6);
+    holders.push_back(new_key(a[1], b[1]));
+    send_expect(forward(holders[6], 2, 0, 10'h0), FWD_DISPLACE, "retry round robin setup");
+    settle("retry round robin setup");
+    fill_pair(a[0], b[0], movers, 6);
+
+    for (int round = 0; round < 10; round++) begin
+      logic [103:0] key;
+      logic [103:0] stashed;
+      logic [103:0] aged;
+      string        what;
+      what = $sformatf("retry round robin %0d", round);
+
+      // The last round's aged flow is dead one epoch on
+      advance_epoch(what);
+      key = new_key(a[0], b[0]);
+      movers.push_back(key);
+      send_expect(forward(key, 2, 0, 10'(round)), FWD_DISPLACE, what);
+      settle(what);
+
+      // Chain end in the stash, and a flow in a bank to age
+      stashed = '0;
+      aged    = '0;
+      foreach (movers[i]) begin
+        send(forward(movers[i], 2, 0, recorded_instance(movers[i], 0)));
+        drain();
+        if (last_decision.location[11]) stashed = movers[i];
+        else if (aged == '0) aged = movers[i];
+      end
+      foreach (holders[i]) send(forward(holders[i], 2, 0, recorded_instance(holders[i], 0)));
+      drain();
+      if (stashed == '0 || aged == '0) fail($sformatf("%s: no chain end in the stash", what));
+
+      // One epoch on, every flow but the aged one is touched again
+      advance_epoch(what);
+      foreach (movers[i])
+        if (movers[i] != aged) send(forward(movers[i], 2, 0, recorded_instance(movers[i], 0)));
+      foreach (holders[i]) send(forward(holders[i], 2, 0, recorded_instance(holders[i], 0)));
+      drain();
+      wait_sweep_done(what);
+
+      // The next advance frees the aged way
+      repeat (round) @(posedge clk_reg);
+      write_epoch_cycles(400);
+      repeat (20) @(posedge clk_core);
+      send(forward(stashed, 2, 0, recorded_instance(stashed, 0)));
+      drain();
+      if (last_decision.location[11])
+        fail($sformatf("%s: stash flow %026h still at %s after an advance freed a way of its bucket pair",
+                       what, stashed, location_name(last_decision.location)));
+      write_epoch_cycles(EPOCH_CYCLES_RESET);
+      movers = movers.find(k) with (k != aged);
+      foreach (movers[i]) send(forward(movers[i], 2, 0, recorded_instance(movers[i], 0)));
+      foreach (holders[i]) send(forward(holders[i], 2, 0, recorded_instance(holders[i], 0)));
+      drain();
+    end
+    settle("retry round robin");
+    sweep_flows("retry round robin");
   endtask
 
   // ==========================================================================
