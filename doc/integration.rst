@@ -10,55 +10,52 @@ a seven-layer stack (M1 to M7), and the chip carries 32 copies of it, one per
 port pipe. Its function, ports and registers are specified in *Ivy-SFT Flow
 Table: Specification* and *Ivy-SFT Flow Table: Interface*.
 
-The block is not signed off. The flow ends at placement, so the figures
-below come from placed databases with ideal clocks and estimated wires. Two
-runs are cited. ``place_rtl5_stash24`` is the last run in the table of runs
-(runs/runs.csv), recorded in *Trial placement of the full RTL*. The grid
-re-placement is the floorplan and placement run again with the M7 straps at
-a 5.4-um pitch, recorded in *Power grid sizing for the strap-end feed*,
-section 4. Its power grid is the one the flow now builds.
+The block is not signed off. It has been routed to GDS once, in run
+``route_rtl6_stash24_bal`` (*First full pass to GDS*), and the figures of
+that run are cited where they exist. Pin positions, strap positions and the
+IR-drop estimate below still come from two placed runs, ``place_rtl5_stash24``
+(*Trial placement of the full RTL*) and the grid re-placement (*Power grid
+sizing for the strap-end feed*, section 4), whose power grid the flow builds.
 
 The main figures for integration are listed below.
 
-=============================  ==============================================  ======================
+=============================  ==============================================  ==========================
 Item                           Value                                           Run
-=============================  ==============================================  ======================
-Die                            360.939 x 120.313 um (3:1), provisional         grid re-placement
-Layers                         M1 to M7, nothing above M7
-Signal pins                    335, on M5 (north, south) and M4 (west, east)   grid re-placement
-Supply pins                    266 M7 shapes, 133 on each of north and south   grid re-placement
+=============================  ==============================================  ==========================
+Die                            361.263 x 120.421 um (3:1), frozen              ``route_rtl6_stash24_bal``
+Layers                         M1 to M7, no GDS shape above M7                 ``route_rtl6_stash24_bal``
+Signal pins                    335, on M5 (north, south) and M4 (west, east)   ``route_rtl6_stash24_bal``
+Supply pins                    M7 shapes at the strap ends, north and south:   ``route_rtl6_stash24_bal``
+                               133 VDD and 135 VSS
 ``clk_core``                   1.1 GHz, 100 MHz in shift mode
 ``clk_reg``                    200 MHz, asynchronous, 100 MHz in shift mode
 Supply                         0.70 V (TT), 0.63 V at the SS timing corner
 Static IR drop, 3% per rail    21 mV, of which the chip may use 6.7 mV (VDD)   grid re-placement
 Power budget                   75 mW, 107 mA per rail at 0.70 V
-Scan                           8 chains on ``clk_core``, 1 on ``clk_reg``      grid re-placement
-Hand-off views                 SDC only, the others not built (section 8)
-=============================  ==============================================  ======================
+Scan                           8 chains on ``clk_core``, 1 on ``clk_reg``      ``route_rtl6_stash24_bal``
+Hand-off views                 built by ``make views`` (section 8)
+=============================  ==============================================  ==========================
 
 Outline
 =======
 
 The die is a 3:1 rectangle, and the core follows the synthesized cell area
 at a starting utilization of 46% (*Ivy-SFT Flow Table: Specification*,
-section 7.1). The outline therefore changes with each synthesis until the
-RTL is frozen, and the sizes below are provisional until then. The core
-starts 1.08 um from the west and south die edges.
+section 7.1). The outline was fixed at RTL freeze. The core starts 1.08 um
+from the west and south die edges.
 
-The outline of the two runs is given below.
+The frozen outline is given below, with the two earlier placed runs for
+comparison.
 
-=============================  ======================  ======================
-Item                           ``place_rtl5_stash24``  grid re-placement
-=============================  ======================  ======================
-Synthesized cells              45,640                  45,732
-Die                            360.882 x 120.294 um    360.939 x 120.313 um
-Core                           358.722 x 117.720 um    358.776 x 117.720 um
-Core origin                    1.080, 1.080 um         1.080, 1.080 um
-Starting utilization           46.00%                  46.00%
-=============================  ======================  ======================
-
-At the trial synthesis with ``STASH_DEPTH`` = 16 the die was 350.68 x
-116.89 um, which shows how far the outline moves with the netlist.
+=============================  ======================  ======================  ==========================
+Item                           ``place_rtl5_stash24``  grid re-placement       frozen
+=============================  ======================  ======================  ==========================
+Synthesized cells              45,640                  45,732                  45,894
+Die                            360.882 x 120.294 um    360.939 x 120.313 um    361.263 x 120.421 um
+Core                           358.722 x 117.720 um    358.776 x 117.720 um    359.100 x 117.720 um
+Core origin                    1.080, 1.080 um         1.080, 1.080 um         1.080, 1.080 um
+Starting utilization           46.00%                  46.00%                  46.00%
+=============================  ======================  ======================  ==========================
 
 The block uses all seven layers for its signals and its grid, so the chip
 routes around the block and not over it.
@@ -228,9 +225,13 @@ views are typical only. The clock pins of the 13 SRAM macros hang on
 the ``clk_core`` register tree, with no separate macro tree, and the skew
 over flip-flop and macro clock pins must stay within 80 ps at every corner.
 
-No clock tree has been built in the recorded runs, so the insertion delay,
-the skew and the load on the clock pins are not known yet. They will come
-with the clock-tree stage and the Liberty views (section 8).
+In run ``route_rtl6_stash24_bal`` the ``clk_core`` tree reaches its 8,692
+flip-flops and 13 SRAM clock pins between 393.0 and 482.2 ps at SS and
+between 243.2 and 331.1 ps at FF, with extracted wires. The spread (89.1 and
+87.8 ps) misses the 80-ps target at three flip-flops of the core reset
+synchronizer, and the ECO stage of the flow is written to pull them in. The
+insertion delay that a chip-level tree must allow for is given by the
+Liberty views.
 
 Resets
 ======
@@ -359,15 +360,15 @@ outside the block against the clock of its chain or port, which is
 ``clk_reg`` for the register port, ``rst_reg_n`` and chain 8, and
 ``clk_core`` for the rest. ``test_mode`` and ``scan_en`` are held high.
 
-Results at placement
---------------------
+Results on the routed block
+---------------------------
 
-At placement ``clk_core`` met setup at SS with a WNS of +1.4 ps, and hold at
-FF showed +11.5 ps, both with ideal clocks (``place_rtl5_stash24``). Both
-figures are estimates, because the SRAM macros have typical-only models.
-The early sign-off run accepted both constraint files on the placed
-database. The port paths are judged against their budgets only when the
-clock tree and routing exist.
+On the routed block of run ``route_rtl6_stash24_bal`` sign-off accepted both
+constraint files and every port budget. Setup at SS missed by 52.5 ps and
+hold at FF by 26.2 ps inside the block, and in mode ``shift`` the removal
+check of ``rst_core_n`` at the core reset synchronizer missed by 122.7 ps.
+These are open items of the block (``signoff/pending``). Paths through the
+SRAM macros are estimates, because the macros have typical-only models.
 
 Scan
 ====
@@ -388,20 +389,20 @@ A pattern therefore leaves ``scan_out[k]`` inverted once for each stage,
 and inverted overall when the chain length is odd. The chain lengths of the
 two runs are listed below.
 
-=====  ============  ======================  ==================
-Chain  Clock         ``place_rtl5_stash24``  grid re-placement
-=====  ============  ======================  ==================
-0      ``clk_core``  1,085                   1,086
-1      ``clk_core``  1,085                   1,086
-2      ``clk_core``  1,086                   1,086
-3      ``clk_core``  1,085                   1,086
-4      ``clk_core``  1,085                   1,086
-5      ``clk_core``  1,086                   1,086
-6      ``clk_core``  1,085                   1,086
-7      ``clk_core``  1,086                   1,087
-8      ``clk_reg``   86                      86
-Sum                  8,769                   8,775
-=====  ============  ======================  ==================
+=====  ============  ======================  ==================  ==========================
+Chain  Clock         ``place_rtl5_stash24``  grid re-placement   ``route_rtl6_stash24_bal``
+=====  ============  ======================  ==================  ==========================
+0      ``clk_core``  1,085                   1,086               1,086
+1      ``clk_core``  1,085                   1,086               1,086
+2      ``clk_core``  1,086                   1,086               1,086
+3      ``clk_core``  1,085                   1,086               1,086
+4      ``clk_core``  1,085                   1,086               1,086
+5      ``clk_core``  1,086                   1,086               1,086
+6      ``clk_core``  1,085                   1,086               1,086
+7      ``clk_core``  1,086                   1,087               1,087
+8      ``clk_reg``   86                      86                  86
+Sum                  8,769                   8,775               8,775
+=====  ============  ======================  ==================  ==========================
 
 The lengths and the order of the stages change with each placement. Test
 patterns must be built from the chain file of the delivered layout, which
@@ -417,48 +418,39 @@ is given yet.
 Hand-off views
 ==============
 
-The views that chip integration needs are listed below with their state.
-The flow ends at placement at this commit, and the run records hold no
-stage beyond it, so no view of the routed block exists yet. The open
-sign-off items are listed with their reasons in ``signoff/pending``.
+``make views`` writes the views below into ``build/views/`` from the final
+database. None of them is committed. The open sign-off items are listed with
+their reasons in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 56
+   :widths: 18 82
 
    * - View
      - Content
-     - State
-   * - GDS
-     - layout on M1 to M7 (``build/flow/final.gds``)
-     - Not built.
-   * - LEF
-     - abstract with the signal pins, the supply shapes and the
+   * - ``ivy_sft.gds``
+     - layout on M1 to M7, with the SRAMs as empty cells (their views are
+       abstracts)
+   * - ``ivy_sft.lef``
+     - abstract with the signal pins, the M7 supply shapes and the
        obstructions on M1 to M7
-     - Not built. Section 2 gives the placed pin positions meanwhile.
-   * - Liberty
-     - one file for each of the corners SS, TT and FF
-     - Not built. Each corner must be written in a session with that corner
-       alone, because with several corners loaded every view gets the slow
-       clock-to-output. The clock ports must carry no driving cell when the
-       views are written, because the timing model counts it into each arc
-       (about 25 ps in ASAP7), and both constraint files now set one on
-       every input. Arcs through the SRAM macros rest on typical-only
-       models and will be estimates.
-   * - Netlist
-     - final Verilog netlist, with and without supply pins
-     - Not built. It is written from the routed database
-       (``build/flow/final.odb``). The placed netlist that the early
-       sign-off run exports is not a hand-off view.
-   * - SPEF
-     - parasitics of the routed layout for each corner
-     - Not built.
-   * - SDC
-     - ``flow/constraints/ivy_sft_func.sdc`` and
-       ``flow/constraints/ivy_sft_shift.sdc``
-     - In the repository. Both source the sign-off tool's port-budget script
-       (``/opt/signoff/sdc.tcl``), which a chip-level flow must also
-       provide.
-   * - Scan chains
-     - ``build/flow/scan_chains.txt``
-     - Written with each placement (section 7).
+   * - ``ivy_sft_slow.lib``, ``ivy_sft_typical.lib``, ``ivy_sft_fast.lib``
+     - timing models at SS, TT and FF, each written in a session with that
+       corner alone, because with several corners loaded every view gets the
+       slow clock-to-output, and from the functional constraints without
+       their input drivers, because the model would count the clock port's
+       driver into every arc. Arcs through the SRAMs are estimates.
+   * - ``ivy_sft.v``
+     - final netlist without physical-only cells
+   * - ``ivy_sft.spef``
+     - extracted parasitics (one set of rules serves every corner)
+   * - ``ivy_sft.sdc``
+     - the functional constraints as read by the timer. The sources are
+       ``flow/constraints/ivy_sft_func.sdc`` and
+       ``flow/constraints/ivy_sft_shift.sdc``, which source the sign-off
+       tool's port-budget script (``/opt/signoff/sdc.tcl``).
+   * - ``build/flow/scan_chains.txt``
+     - the scan chains, written with each placement (section 7)
+
+The views have been written only on test databases, not yet on a final
+database.

@@ -548,6 +548,28 @@ Margins                             1.08 um west, south and east,
 Macros take 33% of the core, so the cells sit at low density and routing
 decides the layout.
 
+The outline was fixed at RTL freeze from the synthesis of the frozen RTL
+(``STASH_DEPTH`` = 24, 45,894 cells). The frozen figures are given below.
+
+==================================  ========================================
+Quantity                            Frozen value
+==================================  ========================================
+Standard-cell area                  6,453.0 um2
+Macro area                          12,991.4 um2
+Core area at 46%                    (6,453.0 + 12,991.4) / 0.46
+                                    = 42,270 um2
+Upper core edge                     55 x 2.16 = 118.80 um
+Core height                         118.80 - 1.08 = 117.72 um
+Core width                          42,270 / 117.72 = 359.08 um, rounded
+                                    up to the 0.054-um site: 359.10 um
+Core                                359.100 x 117.720 um at (1.080, 1.080)
+Core area                           42,273.3 um2
+Starting utilization                19,444.4 / 42,273.3 = 46.00%
+Die                                 361.263 x 120.421 um (3.000:1)
+Margins                             1.08 um west, south and east,
+                                    1.62 um north
+==================================  ========================================
+
 Columns
 -------
 
@@ -937,7 +959,9 @@ Run                     Content
 ``+test=collisions``    random traffic with same-flow and same-bucket
                         collisions, adjacent displacements, victim lookups
 ``+test=full``          table full, stash overflow, filling to 1,500 flows
-``+test=aging``         aging, return-only flows, ``IDLE_EPOCHS`` at 2
+``+test=aging``         aging, return-only flows, ``IDLE_EPOCHS`` at 2, and
+                        round-robin retries of two stash entries during a
+                        sweep
 ``+test=regs``          register accesses under back-to-back returns and
                         with ``dec_ready`` low
 ``+test=reset_core``    ``rst_core_n`` alone in mid-traffic and in each
@@ -950,7 +974,9 @@ Run                     Content
 ``+test=epoch_long``    a long run across an epoch change with its own
                         throughput
 ``+test=idle_stash``    a stash full of idle entries, which must be taken
-                        as free by the next displacement
+                        as free by the next displacement, and one idle
+                        entry that a landed victim has just left reserved
+                        for no one
 ======================  ====================================================
 
 The lookup pipeline and the register-port handshake with independent resets

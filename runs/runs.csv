@@ -8,3 +8,6 @@ place_rtl5_stash24_m7,place,4.9,0.0,9.9,,,7222.1,clock_tree_and_route.rst
 cts_rtl5_stash24_m7,cts,-24.5,-690.3,0.5,,,8026.5,clock_tree_and_route.rst
 groute_rtl5_stash24_m7,groute,-49.5,-23602.3,2.0,0,,8244.0,clock_tree_and_route.rst
 place_rtl6_stash24_m7,place,1.5,0.0,-0.6,,,7243.2,clock_tree_and_route.rst
+cts_rtl6_stash24_bal,cts,-7.6,-233.2,1.8,,,8043.2,first_full_pass.rst
+groute_rtl6_stash24_bal,groute,-52.3,-29054.8,2.8,0,,8206.2,first_full_pass.rst
+route_rtl6_stash24_bal,route,-52.5,-13438.7,-26.2,0,0,8206.2,first_full_pass.rst

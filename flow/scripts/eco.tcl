@@ -73,37 +73,12 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 
 # ------------------------------------------------------------------------------
-# Global routes
-# ------------------------------------------------------------------------------
-# The resizer builds its trees of changed nets from global routes. Those of a
-# routed database read back from disk do not serve (RSZ-0074, or a crash in
-# GlobalRouter::addDirtyNet without them), global routing skips nets that
-# have wires, and repair_design stops on extracted parasitics (EST-0104). The
-# wires are therefore removed, and the design is routed globally afresh and
-# repaired on global-route parasitics.
-set removed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  odb::dbWire_destroy $wire
-  incr removed
-}
-puts "eco  wires of $removed nets removed"
-global_route -congestion_report_file $reports/eco_congestion.rpt
-estimate_parasitics -global_routing
-timing_summary global
-global_route -start_incremental
-
-# ------------------------------------------------------------------------------
-# Port buffers and slew
+# Port buffers
 # ------------------------------------------------------------------------------
 # test_mode is held constant in both modes, so timing gives its net no slew,
 # and neither buffer_ports nor repair_design touched it: routed, it reached its
-# loads with 0.84 ns of slew. It is released from case analysis while the
-# input ports get their buffers and the design is repaired. Two scan inputs
-# also reached logic with no buffer between.
-unset_case_analysis [get_ports test_mode]
+# loads with 0.84 ns of slew. Two scan inputs also reached logic with no
+# buffer between. Every input port that drives more than one buffer gets one.
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk_core clk_reg}} continue
@@ -125,6 +100,32 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   puts "eco  buffer on [$bterm getName]"
 }
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Global routes
+# ------------------------------------------------------------------------------
+# The resizer builds its trees of changed nets from global routes. Those of a
+# routed database read back from disk do not serve (RSZ-0074, or a crash in
+# GlobalRouter::addDirtyNet without them), global routing skips nets that
+# have wires, and repair_design stops on extracted parasitics (EST-0104). The
+# wires are therefore removed, and the design is routed globally afresh and
+# repaired on global-route parasitics.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  odb::dbWire_destroy $wire
+  incr removed
+}
+puts "eco  wires of $removed nets removed"
+global_route -congestion_report_file $reports/eco_congestion.rpt
+estimate_parasitics -global_routing
+timing_summary global
+
+# test_mode is released from case analysis while slew and load are repaired
+unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 
@@ -134,6 +135,7 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -repair_tns 100
 # Extracted, hold at FF read 29 ps worse than on global-route parasitics
 repair_timing -hold -hold_margin 30
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/eco_congestion_repair.rpt
 global_connect

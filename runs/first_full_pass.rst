@@ -1,0 +1,131 @@
+First full pass to GDS
+======================
+
+The landed RTL (``STASH_DEPTH`` = 24, commit 5907cc5 for the RTL) was taken
+from synthesis to GDS in one pass of the flow (``make -C flow final``), and
+the whole sign-off ran on the result. The stages ran at 8 threads, pinned to
+eight cores. Synthesis, floorplan and placement repeated run
+``place_rtl6_stash24_m7`` exactly: 45,894 synthesized and 46,402 placed
+cells, and a setup WNS of +1.5 ps at SS with ideal clocks.
+
+1. Track assignment
+-------------------
+
+Detailed routing had crashed at the start of track assignment on every
+database (``runs/clock_tree_and_route.rst``). The cause was the Pad layer,
+which the seven-layer platform had kept right above M7. The detailed router
+then puts a cut layer without a via between the two, and track assignment
+dereferences that missing via on the first M7 wire. Pad is now removed with
+the upper layers (``runs/tech7.rst``, section 3), and routing completes.
+
+2. Clock tree
+-------------
+
+On the placed database of run ``place_rtl5_stash24_m7`` the stock tree
+spread the ``clk_core`` sinks over 136 ps at SS. Three causes showed in the
+arrivals: the west branch (register block, walker, reset synchronizers) had
+one more buffer stage, inserted on a 116-um wire; the subtrees below two of
+the stash clock gates ran one level deeper than the others; and the SRAM
+buffers differed in wire length. Builder options did not change the spread,
+so ``cts.tcl`` now balances the built tree by subtree. The trials below were
+run on that database with estimated wires, each measuring the spread of the
+sinks' late arrival at SS.
+
+================================================  ============
+Tree                                              Spread ps
+================================================  ============
+stock (``-repair_clock_nets``)                    136.3
+without ``-repair_clock_nets``                    141.7
+``-obstruction_aware``, clusters of 16 in 40 um   136.0
+buffers every 50 um, ``-balance_levels``          178.9
+raise and delay together, 6 rounds                81.3
+raise and delay together, 12 rounds               111.1 to 170.4
+raise once, then delay, window 60 ps              72.2
+raise twice, then delay, window 50 ps             66.0
+raise twice, then delay, window 45 ps             58.5
+================================================  ============
+
+Raising a subtree (feeding it from the net one level up) loads the upper
+net and moves its other branches, so raising in every round oscillated.
+The stage now raises twice and then only delays: every subtree whose sinks
+all arrive more than 45 ps before the latest sink gets a BUFx4f at its
+input. On the landed netlist it raised 26 subtrees and added 229 delay
+buffers, and the spread fell from 117.8 ps to 52.5 ps at SS (70.4 ps at
+FF) with estimated wires::
+
+    balance  sinks 8705  329.2 to 447.0 ps  spread 117.8 ps
+    balance  17 subtrees above 399.0 ps raised one level
+    balance  9 subtrees above 419.2 ps raised one level
+    ...
+    balance  sinks 8705  371.7 to 424.2 ps  spread 52.5 ps
+
+Setup after the tree lost most at the clock gates' enables, because the gates
+sit on a separate tree about 150 ps ahead of their registers, and repair
+took the WNS from -211.4 ps to -7.6 ps (with 30 ps to spare asked). The worst
+remaining paths start at ``scan_en``, which the flow bounds to one period so
+that its tree is built, and which sign-off holds constant::
+
+    timing  tree         3.2 min  setup WNS  -211.4 ps TNS -193320.0 ps (slow)   182.8 ps (fast)  hold WNS   -41.7 ps (slow)   -43.0 ps TNS -27124.4 ps (fast)
+    timing  repaired    12.4 min  setup WNS    -7.6 ps TNS    -233.2 ps (slow)   206.2 ps (fast)  hold WNS     6.6 ps (slow)     1.8 ps TNS      0.0 ps (fast)
+    [INFO RSZ-0032] Inserted 6111 hold buffers.
+
+3. Routing
+----------
+
+Global routing found no overflow. With global-route parasitics setup fell
+to -113.6 ps, and repair brought it to -52.3 ps with hold at +2.8 ps at FF.
+Detailed routing converged to no violation in 13 iterations (32 minutes)::
+
+    M2              812730        247658           30.47%             0 /  0 /  0
+    M6              711672        244571           34.37%             0 /  0 /  0
+    M7              624540         14755            2.36%             0 /  0 /  0
+    Total          4774743       1155085           24.19%             0 /  0 /  0
+    [INFO DRT-0199]   Number of violations = 41517.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+Extracted, the routed block had a setup WNS of -52.5 ps at SS and a hold
+WNS of -26.2 ps at FF::
+
+    timing  extracted    3.0 min  setup WNS   -52.5 ps TNS  -13438.7 ps (slow)   138.8 ps (fast)  hold WNS   -18.2 ps (slow)   -26.2 ps TNS  -3531.3 ps (fast)
+
+4. Sign-off of the routed block
+-------------------------------
+
+The routed database went through fill and the final stage as it was, and the
+whole sign-off ran on it (``-D flow=...`` names that build). DRC, LVS, routing,
+the grid, placement, macros, equivalence, crossings and the SDC checks
+passed. The misses, by class, were these:
+
+- Setup at SS, -52.5 ps (616 endpoints), and hold at all corners, -26.2 ps
+  at FF.
+- Removal in mode ``shift``, -122.7 ps at SS: ``rst_core_n`` reaches the
+  core reset synchronizer's flip-flops directly in that mode, and their
+  clock leaf is the latest of the tree.
+- Hold in mode ``shift`` on the reset pins' paths, which the flow does not
+  repair, because it reads the functional constraints only.
+- Clock-pin slew at TT above 60 ps on 293 of 8,783 pins, worst 127.3 ps, at
+  the registers of a few stash gates and at the SRAMs.
+- Data slew above 320 ps on 158 pins, worst 842 ps on ``test_mode``, which
+  no stage buffered because it is constant in both modes, and two scan
+  inputs without a port buffer.
+- ``clk_core`` skew (own check, extracted): 89.1 ps at SS and 87.8 ps at FF,
+  set by the three flip-flops of the core reset synchronizer on one leaf at
+  the west edge; without them 66.8 and 68.6 ps.
+
+The testbench in the work tree at that time did not build, so bench,
+coverage, mutants, gate simulation, power and IR did not run.
+
+5. ECO on the routed database
+-----------------------------
+
+``eco.tcl`` answers these classes on the routed database. It extracts the
+wires, removes them, and routes globally again, because the resizer stops on
+the global routes of a database read back from disk (RSZ-0074, or a crash in
+``GlobalRouter::addDirtyNet`` with none). Timing keeps the extracted
+parasitics of every net that the ECO leaves alone. The stage then feeds a
+late clock leaf from one level up, makes each clock leaf with more than
+55 ps of slew at SS a BUFx24 and moves each SRAM buffer to its clock pin,
+buffers every input port that reaches logic directly, repairs slew with
+``test_mode`` released from case analysis, repairs setup and hold, and
+routes again.

@@ -12,71 +12,78 @@ port on its own clock (`clk_reg`) writes the path table and reads counters.
 The block is hardened flat as `ivy_sft` in ASAP7 on a seven-layer stack
 (M1 to M7) at 1.1 GHz.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture shows the placed block (run `place_rtl5_stash24_m7`): key banks in
-three columns on each side of the central logic column, action banks and the
-path table at the ends, descriptor pins on the north edge and decision pins on
-the south edge.
+The picture shows the routed block (run `route_rtl6_stash24_bal`): key banks
+in three columns on each side of the central logic column, action banks and
+the path table at the ends, descriptor pins on the north edge and decision
+pins on the south edge.
 
 ## Status
 
-The design is **not signed off**. The RTL, specification, testbench, protocol
-models, constraints and the flow through placement are in place and pass CI.
-The clock tree and global routing have been run once on the RTL of commit
-d2ecd8f (`runs/clock_tree_and_route.rst`). Detailed routing crashes at the
-start of track assignment on every database tried, placed ones included, so
-there is no routed database, GDS or full sign-off run yet, and the RTL is not
-frozen. The landed RTL, which adds the idle-stash fix, was placed by CI in run
-`place_rtl6_stash24_m7` (46,402 cells, WNS +1.5 ps at SS with ideal clocks).
-The table gives each target against the latest measurement and the run that produced it. Figures before routing use estimated
-wires and rest on the typical-only SRAM models; they are estimates, not
-sign-off figures.
+The design is **not signed off**. The first full pass took the landed RTL
+through synthesis, scan, the clock trees, routing and fill to a GDS on
+M1 to M7 (`runs/first_full_pass.rst`). Detailed routing ended with no
+violation, and the whole sign-off ran on the routed block: DRC, LVS,
+routing, the power grid, placement, macros, equivalence, crossings and the
+constraint checks passed, and the run ended SIGNOFF FAIL. Its misses are
+listed in `signoff/pending` and below. The ECO stage that answers them
+(`flow/scripts/eco.tcl`) is written, and its first run had not finished
+when these figures were recorded.
+
+The RTL is frozen at commit 5907cc5, the last commit that changed `rtl/`.
+Later RTL changes need a reason from a report, a review or a failing test.
+The frozen outline is recorded in the specification (section 7.1).
+
+The table gives each target against the latest measurement and the run that
+produced it. Figures rest on the typical-only SRAM models, so paths through
+the SRAMs are estimates.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Sustained throughput | >= 0.85 descriptors per cycle | 0.921 | bench `+test=workload`, CI run at commit 0fa4596 |
+| Sustained throughput | >= 0.85 descriptors per cycle | 0.921 | bench `+test=workload` |
 | Latency without contention | <= 10 cycles | 7 cycles | bench `+test=directed` |
-| Placed instances | about 47,000 | 46,207 at placement (STASH_DEPTH 24); about 55,000 after the tree and hold buffers | `place_rtl5_stash24_m7`, `cts_rtl5_stash24_m7` |
-| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.1 GHz (909 ps) | WNS +4.9 ps at placement (ideal clocks); -24.5 ps after the tree; -49.5 ps at global route | `place_rtl5_stash24_m7`, `cts_rtl5_stash24_m7`, `groute_rtl5_stash24_m7` |
-| Hold at FF, 8 ps | >= 0 | +2.0 ps at global route after repair | `groute_rtl5_stash24_m7` |
-| clk_reg | 200 MHz, asynchronous | met at global route | `groute_rtl5_stash24_m7` |
-| Scan shift mode | 100 MHz | constrained; only the early run judged it | early sign-off run |
-| Port budgets | 410 ps in, 360 ps out, 2.5 ns register port | in the SDC, accepted by the early run | early sign-off run |
-| Outline | 3:1, 46% starting utilization | 360.88 x 120.29 um die, 46.00% | `check_floorplan`, `place_rtl5_stash24_m7` |
+| Placed instances | about 47,000 | 46,402 at placement; 54,500 after the tree and hold buffers | `place_rtl6_stash24_m7`, `cts_rtl6_stash24_bal` |
+| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.1 GHz (909 ps) | **WNS -52.5 ps, 616 endpoints: not met** | sign-off of `route_rtl6_stash24_bal` |
+| Hold at FF, 8 ps | >= 0 | **-26.2 ps: not met** | sign-off of `route_rtl6_stash24_bal` |
+| clk_reg | 200 MHz, asynchronous | met | sign-off of `route_rtl6_stash24_bal` |
+| Scan shift mode | 100 MHz | **removal -122.7 ps at the core reset synchronizer, hold on the reset pins' paths: not met** | sign-off of `route_rtl6_stash24_bal` |
+| Port budgets | 410 ps in, 360 ps out, 2.5 ns register port | in the SDC, accepted by sign-off | sign-off of `route_rtl6_stash24_bal` |
+| Outline | 3:1, 46% starting utilization | 361.263 x 120.421 um die, 46.00% | `check_floorplan`, `place_rtl6_stash24_m7` |
 | Pin sides | north, south, west as specified | pass | `check_floorplan` |
-| Layers | M1 to M7 only | nothing above M7 at placement; no GDS yet | `check_floorplan` |
+| Layers | M1 to M7 only | no GDS shape above M7 | `make gds-layers`, `route_rtl6_stash24_bal` |
 | Power share of M6 and M7 tracks | <= 30% | 17.0% and 26.4% | `make power-share`, `place_rtl5_stash24_m7` |
-| Static IR drop | <= 3% per rail | 2.04% (VDD), 1.86% (VSS), estimate at placement without a tree | `make -C flow ir`, `runs/grid_sizing.rst` |
-| clk_core skew | <= 80 ps | **180.5 ps at SS, 141.2 ps at FF: not met** | `cts_rtl5_stash24_m7` |
-| SLVT share | <= 32% of instances | 6.45% | `make slvt-share`, `place_rtl5_stash24_m7` |
-| Global-route overflow | 0 | 0 | `groute_rtl5_stash24_m7` |
-| DRC, LVS | clean | not run | |
+| Static IR drop | <= 3% per rail | see `signoff/pending` (`ir`) | |
+| clk_core skew | <= 80 ps | **89.1 ps at SS, 87.8 ps at FF: not met** | `scripts/clock_skew.tcl`, `route_rtl6_stash24_bal` |
+| Clock-pin slew at TT | <= 60 ps | **127.3 ps, 293 of 8,783 pins over: not met** | sign-off of `route_rtl6_stash24_bal` |
+| SLVT share | <= 32% of instances | 6.6% | `make slvt-share`, `place_rtl6_stash24_m7` |
+| Global-route overflow, router violations | 0 | 0 and 0 | `route_rtl6_stash24_bal` |
+| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | sign-off of `route_rtl6_stash24_bal` |
 
-Open items, with their reasons, are listed in `signoff/pending`. The known
-weaknesses are these:
+The known weaknesses are these:
 
 - The table refuses its first flow at about 1,300 flows when filled with random
   keys (bench `+test=full`: first TABLE_FULL at 1,303 flows, 125 on the way to
   1,500), short of the 1,500 that a slice should own. The specification records
   it as a limitation.
-- The clk_core tree misses its 80 ps skew target (180.5 ps at SS): the clock
-  gates sit on a tree of their own and the SRAM clock pins arrive late.
-- Four mutants survive within the bars (29 of 30, 17 of 20): the stash
-  reserved flag of a valid entry, a way clear and a way read during reset or
-  clear, and the walker's retry pointer. The first three change nothing at the
-  ports; the last changes only when a stash entry is retried, for which the
-  specification gives no deadline.
+- The clk_core tree is balanced on estimated wires. Routed, the three
+  flip-flops of the core reset synchronizer arrive 22 ps after every other
+  sink, and the skew misses 80 ps. Without them it is 66.8 ps at SS.
+- The flow reads the functional constraints only, so it repairs no hold or
+  removal path that exists only in mode `shift` (the reset pins' paths).
+- The flow bounds `scan_en` to one `clk_core` period so that its tree is
+  built. Those paths lead the flow's own WNS reports, though sign-off holds
+  `scan_en` constant.
+- Two mutants survive within the bars (30 of 30, 18 of 20): a way clear and a
+  way read during reset or clear, which change only SRAM contents that no
+  port can see.
 - The walker against a refresh (design review row 1) is covered only
   statistically by the bench, which cannot see the walker's index.
 - The locked `cells = 94000` is twice the specification's planned 47,000
   instances, so the sign-off size bar is looser than the specification's
   size (listed in `signoff/pending` as `size_limit`).
-
-Checks run at commit 0fa4596: `make ci` passed in a fresh clone with an empty
-HOME (4 passed, 0 failed, about 18 minutes); later commits change only
-comments, the picture and documents. `make own-checks` passed on run
-`place_rtl5_stash24_m7`, and `make model` passed at commit b9dd95f.
+- `make signoff` has not yet run from a clean checkout. The first pass ran
+  its stages in this work tree, with the ECO stage changed between runs.
 
 ## Layout of the repository
 
@@ -105,11 +112,19 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs `signoff run signoff/ivy_sft.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/ivy_sft.toml --only lock,design,bench,mutants,coverage`,
 synthesis and the flow through global placement, stitching and repair, the
 early sign-off run on the placed database, and the floorplan and scan check.
-Other targets: `make bench`, `make model`, `make tech`, `make synth`,
-`make place`, `make early`, `make own-checks`, and the later stages
-`make -f flow/Makefile cts route final`.
+
+`make signoff` builds everything from synthesis to GDS, runs the whole
+sign-off (it passes only on SIGNOFF PASS), the floorplan check and the own
+checks on the final database (four-state simulation, scan shift through every
+chain, SLVT and power-grid shares, `clk_core` skew at SS and FF, no GDS shape
+above M7), and writes the hand-off views. It takes about three hours on eight
+cores. `make views` writes the views alone into `build/views/`: GDS, LEF,
+netlist, SPEF, SDC and one Liberty file for each of SS, TT and FF, each
+written in a session of its own. Other targets: `make bench`, `make model`,
+`make tech`, `make synth`, `make place`, `make early`, `make own-checks`,
+`make skew`, `make gds-layers`, and the stages `make cts route eco final`.
 
 `build/` holds every output and is never committed.
