@@ -114,7 +114,18 @@ passed. The misses, by class, were these:
   the west edge; without them 66.8 and 68.6 ps.
 
 The testbench in the work tree at that time did not build, so bench,
-coverage, mutants, gate simulation, power and IR did not run.
+coverage, mutants, gate simulation, power and IR were run again with the
+committed testbench on the same layout. All six passed: 110.2 mW at the
+workload (91.6 mW of it in the SRAMs), and a static drop of 14.5 mV (2.07%)
+with the rails fed at their M7 pin shapes::
+
+    PASS  mutants      2 of 2 items passed, 983 s
+    figures: ... bench_descriptors_per_cycle=0.921 bench_epoch_descriptors_per_cycle=0.851 power_mw=110.15
+    FAIL  ir           2 of 3 items passed, 836 s
+            fail pending/*: nothing fails under the pending row ivy_sft:ir: remove the row
+            note: static, with ideal supplies: VDD over its 264 pin shapes on M7; VSS over its 268 pin shapes on M7
+
+The ``ir`` failure there is only the stale pending row, which is now removed.
 
 5. ECO on the routed database
 -----------------------------

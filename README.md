@@ -26,7 +26,8 @@ through synthesis, scan, the clock trees, routing and fill to a GDS on
 M1 to M7 (`runs/first_full_pass.rst`). Detailed routing ended with no
 violation, and the whole sign-off ran on the routed block: DRC, LVS,
 routing, the power grid, placement, macros, equivalence, crossings and the
-constraint checks passed, and the run ended SIGNOFF FAIL. Its misses are
+constraint checks passed, as did gate simulation, power and IR drop in a
+second run with the committed testbench, and the run ended SIGNOFF FAIL. Its misses are
 listed in `signoff/pending` and below. The ECO stage that answers them
 (`flow/scripts/eco.tcl`) is written, and its first run had not finished
 when these figures were recorded.
@@ -41,7 +42,7 @@ the SRAMs are estimates.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Sustained throughput | >= 0.85 descriptors per cycle | 0.921 | bench `+test=workload` |
+| Sustained throughput | >= 0.85 descriptors per cycle | 0.921; 0.851 across an epoch change | bench `+test=workload`, `+test=epoch_long` |
 | Latency without contention | <= 10 cycles | 7 cycles | bench `+test=directed` |
 | Placed instances | about 47,000 | 46,402 at placement; 54,500 after the tree and hold buffers | `place_rtl6_stash24_m7`, `cts_rtl6_stash24_bal` |
 | clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.1 GHz (909 ps) | **WNS -52.5 ps, 616 endpoints: not met** | sign-off of `route_rtl6_stash24_bal` |
@@ -53,7 +54,7 @@ the SRAMs are estimates.
 | Pin sides | north, south, west as specified | pass | `check_floorplan` |
 | Layers | M1 to M7 only | no GDS shape above M7 | `make gds-layers`, `route_rtl6_stash24_bal` |
 | Power share of M6 and M7 tracks | <= 30% | 17.0% and 26.4% | `make power-share`, `place_rtl5_stash24_m7` |
-| Static IR drop | <= 3% per rail | see `signoff/pending` (`ir`) | |
+| Static IR drop | <= 3% per rail | 2.07% (14.5 mV) at the workload's 110 mW, fed at the M7 supply pins | sign-off of `route_rtl6_stash24_bal` |
 | clk_core skew | <= 80 ps | **89.1 ps at SS, 87.8 ps at FF: not met** | `scripts/clock_skew.tcl`, `route_rtl6_stash24_bal` |
 | Clock-pin slew at TT | <= 60 ps | **127.3 ps, 293 of 8,783 pins over: not met** | sign-off of `route_rtl6_stash24_bal` |
 | SLVT share | <= 32% of instances | 6.6% | `make slvt-share`, `place_rtl6_stash24_m7` |
