@@ -127,6 +127,21 @@ with the rails fed at their M7 pin shapes::
 
 The ``ir`` failure there is only the stale pending row, which is now removed.
 
+The own checks ran on the same routed database. The scan-shift simulation
+shifted patterns through all nine chains of the final netlist (8,775
+stages), SLVT took 7.21% of the instances, the grid took 16.95% of the M6
+and 26.36% of the M7 tracks, the four-state simulation found no unknown
+control output after reset, and the GDS held no shape above M7 (808,361
+shapes on 39 layers). The skew check failed as stated above::
+
+    scan_shift  PASS 9 chains shift their patterns with the listed length and inversion
+    slvt_share  PASS SLVT 7.21% of instances, within 32%
+    power_share  PASS M6 16.95%, M7 26.36% of the tracks to power, within 30%
+    xcheck  PASS desc_ready, dec_valid and reg_ack known at every sample
+    gds_layers  PASS 808361 shapes on 39 layers, none above M7
+    clock_skew  slow min  393.0 ps  max  482.2 ps  skew   89.1 ps  sinks 8705 of 8705  FAIL, limit 80 ps
+    clock_skew  fast min  243.2 ps  max  331.1 ps  skew   87.8 ps  sinks 8705 of 8705  FAIL, limit 80 ps
+
 5. ECO on the routed database
 -----------------------------
 

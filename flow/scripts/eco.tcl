@@ -133,8 +133,11 @@ set_case_analysis 0 [get_ports test_mode]
 # Repair and detailed route
 # ------------------------------------------------------------------------------
 repair_timing -setup -repair_tns 100
-# Extracted, hold at FF read 29 ps worse than on global-route parasitics
-repair_timing -hold -hold_margin 30
+# Extracted, hold at FF read up to 29 ps worse than on global-route
+# parasitics. A margin of 30 ps made 9,320 endpoints fail, nearly every scan
+# input, and repair ran for over half an hour without ending, so the margin
+# stays at 5 ps and the rest is left to the sign-off figures.
+repair_timing -hold -hold_margin 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/eco_congestion_repair.rpt

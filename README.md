@@ -27,7 +27,10 @@ M1 to M7 (`runs/first_full_pass.rst`). Detailed routing ended with no
 violation, and the whole sign-off ran on the routed block: DRC, LVS,
 routing, the power grid, placement, macros, equivalence, crossings and the
 constraint checks passed, as did gate simulation, power and IR drop in a
-second run with the committed testbench, and the run ended SIGNOFF FAIL. Its misses are
+second run with the committed testbench, and the run ended SIGNOFF FAIL.
+The own checks ran on the same routed database: scan shift through all nine
+chains of the final netlist, the four-state simulation, SLVT and grid
+shares and the GDS layer check passed, and the skew check failed. Its misses are
 listed in `signoff/pending` and below. The ECO stage that answers them
 (`flow/scripts/eco.tcl`) is written, and its first run had not finished
 when these figures were recorded.
@@ -53,11 +56,11 @@ the SRAMs are estimates.
 | Outline | 3:1, 46% starting utilization | 361.263 x 120.421 um die, 46.00% | `check_floorplan`, `place_rtl6_stash24_m7` |
 | Pin sides | north, south, west as specified | pass | `check_floorplan` |
 | Layers | M1 to M7 only | no GDS shape above M7 | `make gds-layers`, `route_rtl6_stash24_bal` |
-| Power share of M6 and M7 tracks | <= 30% | 17.0% and 26.4% | `make power-share`, `place_rtl5_stash24_m7` |
+| Power share of M6 and M7 tracks | <= 30% | 16.95% and 26.36% | `make power-share`, `route_rtl6_stash24_bal` |
 | Static IR drop | <= 3% per rail | 2.07% (14.5 mV) at the workload's 110 mW, fed at the M7 supply pins | sign-off of `route_rtl6_stash24_bal` |
 | clk_core skew | <= 80 ps | **89.1 ps at SS, 87.8 ps at FF: not met** | `scripts/clock_skew.tcl`, `route_rtl6_stash24_bal` |
 | Clock-pin slew at TT | <= 60 ps | **127.3 ps, 293 of 8,783 pins over: not met** | sign-off of `route_rtl6_stash24_bal` |
-| SLVT share | <= 32% of instances | 6.6% | `make slvt-share`, `place_rtl6_stash24_m7` |
+| SLVT share | <= 32% of instances | 7.21% | `make slvt-share`, `route_rtl6_stash24_bal` |
 | Global-route overflow, router violations | 0 | 0 and 0 | `route_rtl6_stash24_bal` |
 | DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | sign-off of `route_rtl6_stash24_bal` |
 
