@@ -86,6 +86,8 @@ The known weaknesses are these:
 - The locked `cells = 94000` is twice the specification's planned 47,000
   instances, so the sign-off size bar is looser than the specification's
   size (listed in `signoff/pending` as `size_limit`).
+- The hand-off views were written (`flow/scripts/views.tcl`) from the routed
+  block before its ECO; they are not signed-off views.
 - `make signoff` has not yet run from a clean checkout. The first pass ran
   its stages in this work tree, with the ECO stage changed between runs.
 
@@ -132,3 +134,8 @@ written in a session of its own. Other targets: `make bench`, `make model`,
 `make skew`, `make gds-layers`, and the stages `make cts route eco final`.
 
 `build/` holds every output and is never committed.
+
+Checks run at commit 7c1a71d: `make ci` passed in a fresh clone with an
+empty HOME (4 passed, 0 failed, 19 minutes on four cores, coverage
+included). Later commits change only documents and the ECO stage, which CI
+does not run.
