@@ -155,3 +155,52 @@ late clock leaf from one level up, makes each clock leaf with more than
 buffers every input port that reaches logic directly, repairs slew with
 ``test_mode`` released from case analysis, repairs setup and hold, and
 routes again.
+
+The first run of the stage (run ``eco_rtl6_stash24_bal``) fed the reset
+synchronizer's leaf from one level up, made 37 clock leaves BUFx24, moved the
+13 SRAM clock buffers, buffered ``test_mode``, ``scan_in[0]`` and
+``scan_in[5]``, and repaired 25 slew misses with 30 buffers. On global-route
+parasitics setup then reached -18.3 ps at SS (72 endpoints, all on scan enable
+paths that sign-off holds constant)::
+
+    timing  global       3.0 min  setup WNS   -65.1 ps TNS -102738.7 ps (slow)   159.6 ps (fast)  hold WNS   -36.9 ps (slow)   -78.8 ps TNS -41051.9 ps (fast)
+        final |      21 |     597 |       47 |     13 |    24 |    +0.1% |  -18.317 |      -20.3 |     -610.3 |     72 | u_core.u_egress.data\[104\]$_DFFE_PP_/SE
+    [INFO RSZ-0046] Found 2143 endpoints with hold violations.
+
+Hold at FF read -78.8 ps on global-route parasitics after the clock changes,
+against -26.2 ps extracted before them. Hold repair of the 2,143 endpoints
+(a first try with a 30-ps margin had found 9,320, nearly every scan input,
+and was stopped after half an hour) inserted 1,335 buffers in about 45
+minutes, and the design was then routed again in full.
+
+Detailed routing ended with no violation again, and the stage's own
+extraction then gave::
+
+    timing  eco         83.0 min  setup WNS   -84.9 ps TNS  -44503.4 ps (slow)   150.9 ps (fast)  hold WNS   -12.5 ps (slow)   -11.6 ps TNS    -92.3 ps (fast)
+
+Hold at FF improved from -26.2 to -11.6 ps (TNS from -3.5 ns to -0.09 ns),
+but setup at SS fell from -52.5 to -84.9 ps. These are the flow's figures,
+which also time the ``scan_en`` paths that sign-off holds constant, and the
+worst paths were not read before the session ended. The likely causes are
+the clock changes (37 leaves made BUFx24 arrive earlier, and the SRAM clocks
+moved) and the hold buffers. The final stage and sign-off were not run on
+the ECO database, so the sign-off figures of this record and of the README
+remain those of the routed block before the ECO.
+
+6. Not done or not checked
+--------------------------
+
+- The ECO stage repairs hold on global-route parasitics, which read hold up
+  to 29 ps better than extraction, with a 5-ps margin. Repair on extracted
+  parasitics did not run in this flow (RSZ-0074,
+  ``GlobalRouter::addDirtyNet`` and EST-0104 on a database read back from
+  disk).
+- Shift-mode removal and hold on the reset pins' paths are not repaired. A
+  stage that puts delay cells ahead of the synchronizers' reset pins was
+  tried on the routed block, and its incremental detailed route stopped with
+  DRT-1231 (a pin without access point), so it is not in the flow.
+- ``cts.tcl`` keeps its own copy of the timing summary that the later
+  stages share in ``timing.tcl``, because a change to it would have rebuilt
+  the tree during this pass.
+- ``make signoff`` has not run from a clean checkout. The stages ran once
+  each in this work tree, the ECO stage several times while it was written.

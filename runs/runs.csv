@@ -11,3 +11,4 @@ place_rtl6_stash24_m7,place,1.5,0.0,-0.6,,,7243.2,clock_tree_and_route.rst
 cts_rtl6_stash24_bal,cts,-7.6,-233.2,1.8,,,8043.2,first_full_pass.rst
 groute_rtl6_stash24_bal,groute,-52.3,-29054.8,2.8,0,,8206.2,first_full_pass.rst
 route_rtl6_stash24_bal,route,-52.5,-13438.7,-26.2,0,0,8206.2,first_full_pass.rst
+eco_rtl6_stash24_bal,eco,-84.9,-44503.4,-11.6,,0,8610.2,first_full_pass.rst

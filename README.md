@@ -32,8 +32,11 @@ The own checks ran on the same routed database: scan shift through all nine
 chains of the final netlist, the four-state simulation, SLVT and grid
 shares and the GDS layer check passed, and the skew check failed. Its misses are
 listed in `signoff/pending` and below. The ECO stage that answers them
-(`flow/scripts/eco.tcl`) is written, and its first run had not finished
-when these figures were recorded.
+(`flow/scripts/eco.tcl`) ran once (run `eco_rtl6_stash24_bal`): routed again
+with no violation, it took hold at FF from -26.2 to -11.6 ps but setup at SS
+from -52.5 to -84.9 ps by the flow's own extraction, and sign-off has not
+been run on it. The figures below are those of the routed block before the
+ECO.
 
 The RTL is frozen at commit 5907cc5, the last commit that changed `rtl/`.
 Later RTL changes need a reason from a report, a review or a failing test.
