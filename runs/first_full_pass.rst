@@ -183,9 +183,26 @@ but setup at SS fell from -52.5 to -84.9 ps. These are the flow's figures,
 which also time the ``scan_en`` paths that sign-off holds constant, and the
 worst paths were not read before the session ended. The likely causes are
 the clock changes (37 leaves made BUFx24 arrive earlier, and the SRAM clocks
-moved) and the hold buffers. The final stage and sign-off were not run on
-the ECO database, so the sign-off figures of this record and of the README
-remain those of the routed block before the ECO.
+moved) and the hold buffers. The final stage then ran on the ECO database; its worst setup paths in the
+flow all start at ``scan_en``. Sign-off was run on it for slack and
+electrical checks only (``--only slack,clocks,electrical``), and the own
+skew check ran on it::
+
+    fail setup/func/SS: -0.073717 ns (at least 0), u_core.u_write_buffer.action_write_word[33]$_SDFF_PP0_/QN to u_core.u_decide.previous_stash_write[13]$_SDFF_PP0_/D; 451 of 18907 endpoints miss, by 8.22 ns in all
+    fail hold/func/FF: -0.011622 ns (at least 0), u_core.u_decide.aged_stash[18]$_SDFF_PP0_/QN to u_core.u_stash.g_entry[4].entry_valid$_SDFF_PP0_/SI; 32 of 18905 endpoints miss, by 0.08571 ns in all
+    fail removal/shift/SS: -0.10866 ns (at least 0), rst_core_n to u_rst_core_sync.sync_q[0]$_DFF_PN0_/RESETN; 4 of 6 endpoints miss, by 0.273 ns in all
+    fail slew/func/SS: 160 pins over; worst _45103_/B2 0.5405 ns (at most 0.32)
+    clock_skew  slow min  407.7 ps  max  514.0 ps  skew  106.2 ps  sinks 8705 of 8705  FAIL, limit 80 ps
+    clock_skew  fast min  271.0 ps  max  362.0 ps  skew   90.9 ps  sinks 8705 of 8705  FAIL, limit 80 ps
+
+The ECO fixed the ``test_mode`` slew and most hold misses (32 endpoints left
+at FF, -11.6 ps), but setup at SS fell from -52.5 to -73.7 ps and the skew
+rose from 89.1 to 106.2 ps at SS. The SRAM clocks now arrive last (514 ps at
+``clknet_macro_1``): moving each SRAM buffer to its pin put the long wire
+ahead of the buffer, on the net that also feeds other leaves. The clock
+edits of the ECO are therefore to be reworked, and the sign-off figures of
+the README remain those of the routed block before the ECO, whose whole run
+is the one on record.
 
 6. Not done or not checked
 --------------------------

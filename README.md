@@ -33,9 +33,10 @@ chains of the final netlist, the four-state simulation, SLVT and grid
 shares and the GDS layer check passed, and the skew check failed. Its misses are
 listed in `signoff/pending` and below. The ECO stage that answers them
 (`flow/scripts/eco.tcl`) ran once (run `eco_rtl6_stash24_bal`): routed again
-with no violation, it took hold at FF from -26.2 to -11.6 ps but setup at SS
-from -52.5 to -84.9 ps by the flow's own extraction, and sign-off has not
-been run on it. The figures below are those of the routed block before the
+with no violation, by a sign-off run of its slack and electrical checks it took
+hold at FF from -26.2 to -11.6 ps and fixed the `test_mode` slew, but setup
+at SS fell from -52.5 to -73.7 ps and the skew rose from 89.1 to 106.2 ps,
+because the SRAM clock buffers it moves now arrive last. The figures below are those of the routed block before the
 ECO.
 
 The RTL is frozen at commit 5907cc5, the last commit that changed `rtl/`.
