@@ -74,9 +74,12 @@ cts route eco final:
 	$(FLOW) $@
 
 # Only SIGNOFF PASS passes, so that an open run leaves make signoff failed.
+# make signoff RECORD=--record renews runs/signoff.csv.
+RECORD ?=
+
 signoff-run: final
 	mkdir -p build/signoff
-	$(SIGNOFF) 2>&1 | tee build/signoff/ivy_sft.log
+	$(SIGNOFF) $(RECORD) 2>&1 | tee build/signoff/ivy_sft.log
 	tail -1 build/signoff/ivy_sft.log | grep -qx 'SIGNOFF PASS'
 
 final-checks: final

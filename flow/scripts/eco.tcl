@@ -20,56 +20,108 @@ read_extracted $build/eco_before.spef
 timing_summary routed
 
 # ------------------------------------------------------------------------------
-# Late clock leaves
-# ------------------------------------------------------------------------------
-# The tree is balanced on estimated wires. Routed, the leaf of the core reset
-# synchronizer at the west edge arrived 22 ps after every other sink at SS, so
-# a leaf buffer whose sinks all arrive more than 70 ps after the earliest sink
-# is fed from the net one level up.
-set sinks    [all_registers -clock clk_core -edge_triggered -clock_pins]
-set arrivals [lmap pin $sinks { get_property $pin arrival_max_rise }]
-set earliest [tcl::mathfunc::min {*}$arrivals]
-set leaf_earliest [dict create]
-foreach pin $sinks arrival $arrivals {
-  set leaf [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
-  if {![dict exists $leaf_earliest $leaf] || $arrival < [dict get $leaf_earliest $leaf]} {
-    dict set leaf_earliest $leaf $arrival
-  }
-}
-dict for {leaf arrival} $leaf_earliest {
-  if {$arrival - $earliest <= 70.0 || ![string match BUFx* [[$leaf getMaster] getName]]} continue
-  set input  [$leaf findITerm A]
-  set parent [[[$input getNet] getFirstOutput] getInst]
-  if {![string match BUFx* [[$parent getMaster] getName]]} continue
-  $input disconnect
-  $input connect [[$parent findITerm A] getNet]
-  puts [format "eco  %s fed from above, its sinks %.1f ps after the earliest" [$leaf getName] [expr {$arrival - $earliest}]]
-}
-
-# ------------------------------------------------------------------------------
 # Clock-pin slew
 # ------------------------------------------------------------------------------
-# Routed, 293 clock pins had more than the 60 ps of slew allowed at TT: the
-# registers of a few stash gates, with 16 to 24 sinks on one leaf, and the
-# SRAMs, whose buffers stood up to 110 um from their pins. Every leaf buffer
-# whose sinks see more than 55 ps at SS becomes a BUFx24, and an SRAM buffer
-# moves to its clock pin.
+# Routed, 293 clock pins had more than the 60 ps of slew allowed at TT, most of
+# them the registers of stash gates with 16 to 24 sinks on one leaf. Every
+# such leaf buffer whose sinks see more than 55 ps at SS becomes a BUFx24.
+# Moving the SRAMs' leaf buffers to their pins and feeding late leaves from one
+# level up were tried in an earlier run of this stage, and both made the
+# SRAMs and the west-edge leaves later, so the tree is otherwise left alone.
 set strong_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set slew_fixed [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[get_property $pin slew_max_rise] <= 55.0} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  set leaf  [[[$iterm getNet] getFirstOutput] getInst]
+  set leaf [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
   if {[dict exists $slew_fixed $leaf]} continue
   dict set slew_fixed $leaf 1
-  if {[string match clkbuf_macro_* [$leaf getName]]} {
-    lassign [$iterm getAvgXY] found x y
-    $leaf setLocation $x $y
-    puts "eco  [$leaf getName] moved to [[$iterm getInst] getName]"
-  } elseif {[string match BUFx12* [[$leaf getMaster] getName]]} {
+  if {[string match BUFx12* [[$leaf getMaster] getName]]} {
     $leaf swapMaster $strong_buffer
     puts "eco  [$leaf getName] made a BUFx24"
   }
+}
+
+# ------------------------------------------------------------------------------
+# Reset delay chains
+# ------------------------------------------------------------------------------
+# In mode shift test_mode hands each reset pin straight to its domain, and the
+# tester moves it with no delay after the edge. The routed block missed removal
+# at the core reset synchronizer by 110 ps at every corner, hold at the core
+# clear register by 68 ps at FF, and removal at the register-side
+# synchronizer by 21 ps, and the flow times mode func only. Each reset pin's
+# sequential loads therefore get a chain of delay cells (HB4xp67 34 ps at FF
+# and 70 ps at SS, HB2xp67 about half). In mode func the chains lie on the
+# asynchronous assertion paths, bounded by one clk_core period. Four HB4xp67
+# behind rst_core_n left 39 ps of removal at FF in shift but missed that
+# bound by 4 ps at SS, so its last cell is an HB2xp67.
+set delay_index 0
+
+proc reset_loads {port} {
+  global block
+  set loads {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {$nets ne {}} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+proc delay_chain {pins cells} {
+  global block delay_index
+  set net [[lindex $pins 0] getNet]
+  lassign [[[lindex $pins 0] getInst] getLocation] x y
+  foreach pin $pins { $pin disconnect }
+  foreach cell $cells {
+    set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_R]
+    set buffer [odb::dbInst_create $block $master reset_delay_$delay_index]
+    set output [odb::dbNet_create $block reset_delay_net_$delay_index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells reset_delay_$delay_index]
+    set net $output
+    incr delay_index
+  }
+  foreach pin $pins { $pin connect $net }
+}
+
+# The core clear register takes the core reset through a mux, and the gate on
+# the reset pin's side joins the synchronizers' chain.
+set clear_fanin [dict create]
+foreach pin [get_fanin -to [get_pins {u_core.u_clear.local_reset$_DFF_P_/D}] -flat -trace_arcs all] {
+  dict set clear_fanin [get_full_name $pin] 1
+}
+if {[dict size $clear_fanin] < 2} { error "eco: no fan-in found at the core clear register" }
+set chains {
+  rst_core_n {HB4xp67 HB4xp67 HB4xp67 HB2xp67}
+  rst_reg_n  {HB4xp67 HB4xp67}
+}
+foreach {port cells} $chains {
+  set pins {}
+  set gates 0
+  foreach iterm [reset_loads $port] {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[[$iterm getMTerm] getName] in {RESETN SETN}} {
+      lappend pins $iterm
+    } elseif {[dict exists $clear_fanin $name]} {
+      lappend pins $iterm
+      incr gates
+    }
+  }
+  if {[llength $pins] - $gates < 2} { error "eco: no reset synchronizer found behind $port" }
+  if {$port eq "rst_core_n" && $gates != 1} { error "eco: $gates gates found ahead of the core clear register" }
+  delay_chain $pins $cells
+  puts "eco  $port: [join $cells {, }] ahead of [llength $pins] pins"
 }
 
 # ------------------------------------------------------------------------------
@@ -125,8 +177,10 @@ estimate_parasitics -global_routing
 timing_summary global
 
 # test_mode is released from case analysis while slew and load are repaired
+# Extracted, 160 data pins still had up to 540 ps of slew after a plain
+# repair_design on these parasitics, so slew and load get margins.
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 
 # ------------------------------------------------------------------------------
