@@ -88,7 +88,6 @@ proc delay_chain {pins cells} {
     [$buffer findITerm Y] connect $output
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set_dont_touch [get_cells reset_delay_$delay_index]
     set net $output
     incr delay_index
   }
@@ -123,6 +122,11 @@ foreach {port cells} $chains {
   delay_chain $pins $cells
   puts "eco  $port: [join $cells {, }] ahead of [llength $pins] pins"
 }
+
+# global_connect leaves dont_touch cells alone, so the chains get their
+# supplies before they are fixed against repair.
+global_connect
+set_dont_touch [get_cells reset_delay_*]
 
 # ------------------------------------------------------------------------------
 # Port buffers
@@ -178,9 +182,10 @@ timing_summary global
 
 # test_mode is released from case analysis while slew and load are repaired
 # Extracted, 160 data pins still had up to 540 ps of slew after a plain
-# repair_design on these parasitics, so slew and load get margins.
+# repair_design on these parasitics, and 29 had up to 348 ps after one with
+# a 30% margin, so slew gets 40% and load 20%.
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 30 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 
 # ------------------------------------------------------------------------------
@@ -189,8 +194,9 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -repair_tns 100
 # Extracted, hold at FF read up to 29 ps worse than on global-route
 # parasitics. A margin of 30 ps made 9,320 endpoints fail, nearly every scan
-# input, and repair ran for over half an hour without ending, so the margin
-# stays at 5 ps and the rest is left to the sign-off figures.
+# input, and repair ran for over half an hour without ending. With 15 ps it
+# stopped after 97 buffers (RSZ-0064), so the margin stays at 5 ps and the
+# rest is left to the sign-off figures.
 repair_timing -hold -hold_margin 5
 global_route -start_incremental
 detailed_placement
@@ -208,6 +214,18 @@ foreach net [$block getNets] {
   if {[$net getWire] eq "NULL"} { incr unrouted }
 }
 puts "eco  $unrouted signal nets without wires"
+
+set unpowered {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unpowered [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {$unpowered ne {}} {
+  error "eco: [llength $unpowered] supply pins on no net: [lrange $unpowered 0 9]"
+}
 
 save_stage eco
 
