@@ -82,9 +82,10 @@ signoff-run: final
 	$(SIGNOFF) $(RECORD) 2>&1 | tee build/signoff/ivy_sft.log
 	tail -1 build/signoff/ivy_sft.log | grep -qx 'SIGNOFF PASS'
 
+# -k, so that one failing check does not hide the others
 final-checks: final
-	$(MAKE) --no-print-directory own-checks CHECK_DB=$(FINAL) || status=1; \
-	$(MAKE) --no-print-directory skew gds-layers || status=1; \
+	$(MAKE) -k --no-print-directory own-checks CHECK_DB=$(FINAL) || status=1; \
+	$(MAKE) -k --no-print-directory skew gds-layers || status=1; \
 	exit $${status:-0}
 
 # make skew SKEW_STAGE=cts judges the clock-tree database on estimated wires

@@ -10,9 +10,11 @@ a seven-layer stack (M1 to M7), and the chip carries 32 copies of it, one per
 port pipe. Its function, ports and registers are specified in *Ivy-SFT Flow
 Table: Specification* and *Ivy-SFT Flow Table: Interface*.
 
-The block is not signed off. It has been routed to GDS once, in run
-``route_rtl6_stash24_bal`` (*First full pass to GDS*), and the figures of
-that run are cited where they exist. Pin positions, strap positions and the
+The block is not signed off. It was first routed to GDS in run
+``route_rtl6_stash24_bal`` (*First full pass to GDS*), and then built from a
+clean checkout through its ECO stage to the final block of run
+``eco_rtl6_clean3`` (*Full pass from a clean checkout*), whose whole sign-off
+ended SIGNOFF OPEN. Figures are cited with their run. Pin positions, strap positions and the
 IR-drop estimate below still come from two placed runs, ``place_rtl5_stash24``
 (*Trial placement of the full RTL*) and the grid re-placement (*Power grid
 sizing for the strap-end feed*, section 4), whose power grid the flow builds.
@@ -225,11 +227,11 @@ views are typical only. The clock pins of the 13 SRAM macros hang on
 the ``clk_core`` register tree, with no separate macro tree, and the skew
 over flip-flop and macro clock pins must stay within 80 ps at every corner.
 
-In run ``route_rtl6_stash24_bal`` the ``clk_core`` tree reaches its 8,692
-flip-flops and 13 SRAM clock pins between 393.0 and 482.2 ps at SS and
-between 243.2 and 331.1 ps at FF, with extracted wires. The spread (89.1 and
-87.8 ps) misses the 80-ps target at three flip-flops of the core reset
-synchronizer, and the ECO stage of the flow is written to pull them in. The
+In run ``eco_rtl6_clean3`` the ``clk_core`` tree reaches its 8,692
+flip-flops and 13 SRAM clock pins between 420.8 and 510.0 ps at SS and
+between 263.9 and 351.4 ps at FF, with extracted wires. The spread (89.2 and
+87.5 ps) misses the 80-ps target, and the three flip-flops of the core reset
+synchronizer arrive last. The
 insertion delay that a chip-level tree must allow for is given by the
 Liberty views.
 
@@ -313,6 +315,13 @@ delay, so that the outputs fall within a cycle of their clock. In mode
 directly, and the tester moves the reset pins with its other inputs
 (section 6.2).
 
+Each reset pin reaches its synchronizers, and ``rst_core_n`` also the core
+clear register, through a chain of delay cells inside the block (four cells
+behind ``rst_core_n``, two behind ``rst_reg_n``), so that removal and hold
+are met in mode ``shift``. The chains delay the internal reset assertion by
+about 0.3 ns at SS, inside the one-period bound, and not the direct clear of
+the outputs.
+
 Port timing
 ===========
 
@@ -363,11 +372,12 @@ outside the block against the clock of its chain or port, which is
 Results on the routed block
 ---------------------------
 
-On the routed block of run ``route_rtl6_stash24_bal`` sign-off accepted both
-constraint files and every port budget. Setup at SS missed by 52.5 ps and
-hold at FF by 26.2 ps inside the block, and in mode ``shift`` the removal
-check of ``rst_core_n`` at the core reset synchronizer missed by 122.7 ps.
-These are open items of the block (``signoff/pending``). Paths through the
+On the final block of run ``eco_rtl6_clean3`` sign-off accepted both
+constraint files and every port budget. Setup at SS missed by 75.6 ps inside
+the block, and hold by 9.2 ps at SS and 2.9 ps at FF on the path from
+``scan_in[6]``, in both modes. Removal and hold of the reset pins in mode
+``shift`` were met. These misses are open items of the block
+(``signoff/pending``). Paths through the
 SRAM macros are estimates, because the macros have typical-only models.
 
 Scan
@@ -452,5 +462,5 @@ their reasons in ``signoff/pending``.
    * - ``build/flow/scan_chains.txt``
      - the scan chains, written with each placement (section 7)
 
-The views were written from the routed block of run
-``route_rtl6_stash24_bal``, before its ECO, in 10 minutes on three cores.
+The views were written by ``make signoff`` from the final block of run
+``eco_rtl6_clean3``, which is not signed off.

@@ -12,3 +12,8 @@ cts_rtl6_stash24_bal,cts,-7.6,-233.2,1.8,,,8043.2,first_full_pass.rst
 groute_rtl6_stash24_bal,groute,-52.3,-29054.8,2.8,0,,8206.2,first_full_pass.rst
 route_rtl6_stash24_bal,route,-52.5,-13438.7,-26.2,0,0,8206.2,first_full_pass.rst
 eco_rtl6_stash24_bal,eco,-84.9,-44503.4,-11.6,,0,8610.2,first_full_pass.rst
+eco_rtl6_trial2,eco,-44.5,-2029.1,-8.3,,0,,clean_pass.rst
+eco_rtl6_trial3,eco,-58.3,-3582.4,-6.9,,0,,clean_pass.rst
+route_rtl6_clean,route,-64.7,-43981.7,-8.8,0,0,,clean_pass.rst
+eco_rtl6_clean1,eco,-85.1,-29947.8,-2.4,,0,8578.6,clean_pass.rst
+eco_rtl6_clean3,eco,-85.1,-29947.8,-2.4,,0,8578.6,clean_pass.rst

@@ -14,30 +14,28 @@ The block is hardened flat as `ivy_sft` in ASAP7 on a seven-layer stack
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed block (run `route_rtl6_stash24_bal`): key banks
-in three columns on each side of the central logic column, action banks and
-the path table at the ends, descriptor pins on the north edge and decision
-pins on the south edge.
+The picture shows the final block of the clean pass (run
+`eco_rtl6_clean3`): key banks in three columns on each side of the
+central logic column, action banks and the path table at the ends,
+descriptor pins on the north edge and decision pins on the south edge.
 
 ## Status
 
-The design is **not signed off**. The first full pass took the landed RTL
-through synthesis, scan, the clock trees, routing and fill to a GDS on
-M1 to M7 (`runs/first_full_pass.rst`). Detailed routing ended with no
-violation, and the whole sign-off ran on the routed block: DRC, LVS,
-routing, the power grid, placement, macros, equivalence, crossings and the
-constraint checks passed, as did gate simulation, power and IR drop in a
-second run with the committed testbench, and the run ended SIGNOFF FAIL.
-The own checks ran on the same routed database: scan shift through all nine
-chains of the final netlist, the four-state simulation, SLVT and grid
-shares and the GDS layer check passed, and the skew check failed. Its misses are
-listed in `signoff/pending` and below. The ECO stage that answers them
-(`flow/scripts/eco.tcl`) ran once (run `eco_rtl6_stash24_bal`): routed again
-with no violation, by a sign-off run of its slack and electrical checks it took
-hold at FF from -26.2 to -11.6 ps and fixed the `test_mode` slew, but setup
-at SS fell from -52.5 to -73.7 ps and the skew rose from 89.1 to 106.2 ps,
-because the SRAM clock buffers it moves now arrive last. The figures below are those of the routed block before the
-ECO.
+The design is **not signed off**. `make signoff` ran from a clean checkout
+(`runs/clean_pass.rst`). A fresh clone built synthesis to routing at commit
+51d0ac0. At commit 3400836, whose changes since lie in the ECO stage,
+`signoff/pending` and the top Makefile, it rebuilt the ECO stage and fill,
+and ran the whole sign-off with `--record` (`runs/signoff.csv`), the
+floorplan check, the own checks and the hand-off views. The whole sign-off
+ended **SIGNOFF OPEN**: 25 checks passed, and slack, clocks and electrical
+are open. DRC, LVS, routing, the power grid, IR drop, placement, macros,
+equivalence, crossings, the constraint checks, gate simulation, power,
+bench, coverage and mutants passed. The misses are setup at SS, a few hold
+endpoints, data slew on a few scan-enable pins and clock-pin slew at TT,
+each listed in `signoff/pending` with its figure and cause. Of the own
+checks the skew check fails and the others pass on the final database. The
+GDS layer check ran by hand on that GDS, because the Makefile skipped it
+after the failed skew check, which the next commit corrects.
 
 The RTL is frozen at commit 5907cc5, the last commit that changed `rtl/`.
 Later RTL changes need a reason from a report, a review or a failing test.
@@ -51,22 +49,24 @@ the SRAMs are estimates.
 |---|---|---|---|
 | Sustained throughput | >= 0.85 descriptors per cycle | 0.921; 0.851 across an epoch change | bench `+test=workload`, `+test=epoch_long` |
 | Latency without contention | <= 10 cycles | 7 cycles | bench `+test=directed` |
-| Placed instances | about 47,000 | 46,402 at placement; 54,500 after the tree and hold buffers | `place_rtl6_stash24_m7`, `cts_rtl6_stash24_bal` |
-| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.1 GHz (909 ps) | **WNS -52.5 ps, 616 endpoints: not met** | sign-off of `route_rtl6_stash24_bal` |
-| Hold at FF, 8 ps | >= 0 | **-26.2 ps: not met** | sign-off of `route_rtl6_stash24_bal` |
-| clk_reg | 200 MHz, asynchronous | met | sign-off of `route_rtl6_stash24_bal` |
-| Scan shift mode | 100 MHz | **removal -122.7 ps at the core reset synchronizer, hold on the reset pins' paths: not met** | sign-off of `route_rtl6_stash24_bal` |
-| Port budgets | 410 ps in, 360 ps out, 2.5 ns register port | in the SDC, accepted by sign-off | sign-off of `route_rtl6_stash24_bal` |
-| Outline | 3:1, 46% starting utilization | 361.263 x 120.421 um die, 46.00% | `check_floorplan`, `place_rtl6_stash24_m7` |
-| Pin sides | north, south, west as specified | pass | `check_floorplan` |
-| Layers | M1 to M7 only | no GDS shape above M7 | `make gds-layers`, `route_rtl6_stash24_bal` |
-| Power share of M6 and M7 tracks | <= 30% | 16.95% and 26.36% | `make power-share`, `route_rtl6_stash24_bal` |
-| Static IR drop | <= 3% per rail | 2.07% (14.5 mV) at the workload's 110 mW, fed at the M7 supply pins | sign-off of `route_rtl6_stash24_bal` |
-| clk_core skew | <= 80 ps | **89.1 ps at SS, 87.8 ps at FF: not met** | `scripts/clock_skew.tcl`, `route_rtl6_stash24_bal` |
-| Clock-pin slew at TT | <= 60 ps | **127.3 ps, 293 of 8,783 pins over: not met** | sign-off of `route_rtl6_stash24_bal` |
-| SLVT share | <= 32% of instances | 7.21% | `make slvt-share`, `route_rtl6_stash24_bal` |
-| Global-route overflow, router violations | 0 | 0 and 0 | `route_rtl6_stash24_bal` |
-| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | sign-off of `route_rtl6_stash24_bal` |
+| Placed instances | about 47,000 | 46,402 at placement | `place_rtl6_stash24_m7` |
+| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.1 GHz (909 ps) | **WNS -75.6 ps, 56 endpoints: not met** | sign-off of `eco_rtl6_clean3` |
+| Hold, 8 ps | >= 0 | **-2.9 ps at FF (6 endpoints), -9.2 ps at SS (1 endpoint), from `scan_in[6]`: not met** | sign-off of `eco_rtl6_clean3` |
+| clk_reg | 200 MHz, asynchronous | met | sign-off of `eco_rtl6_clean3` |
+| Scan shift mode | 100 MHz | removal met at the reset synchronizers (31.8 ps at FF); **hold as in mode func: not met** | sign-off of `eco_rtl6_clean3` |
+| Port budgets | 410 ps in, 360 ps out, 2.5 ns register port | in the SDC, accepted by sign-off | sign-off of `eco_rtl6_clean3` |
+| Outline | 3:1, 46% starting utilization | 361.263 x 120.421 um die, 46.00% | `check_floorplan`, `route_rtl6_clean` |
+| Pin sides | north, south, west as specified | pass | `check_floorplan`, `route_rtl6_clean` |
+| Layers | M1 to M7 only | no GDS shape above M7 (829,191 shapes on 39 layers) | `make gds-layers`, `eco_rtl6_clean3` |
+| Power share of M6 and M7 tracks | <= 30% | 16.95% and 26.36% | `make power-share`, `eco_rtl6_clean3` |
+| Power | (recorded) | 110.7 mW at the workload, TT | sign-off of `eco_rtl6_clean3` |
+| Static IR drop | <= 3% per rail | 2.08% (14.6 mV) on VDD, 1.89% (13.2 mV) on VSS, fed at the M7 supply pins | sign-off of `eco_rtl6_clean3` |
+| clk_core skew | <= 80 ps | **89.2 ps at SS, 87.5 ps at FF: not met** | `scripts/clock_skew.tcl`, `eco_rtl6_clean3` |
+| Clock-pin slew at TT | <= 60 ps | **116.6 ps, 264 of 8,783 pins over: not met** | sign-off of `eco_rtl6_clean3` |
+| Data slew | <= 320 ps | **up to 344 ps at FF on 21 to 25 scan-enable pins: not met** | sign-off of `eco_rtl6_clean3` |
+| SLVT share | <= 32% of instances | 7.14% | `make slvt-share`, `eco_rtl6_clean3` |
+| Global-route overflow, router violations | 0 | 0 and 0 | `route_rtl6_clean`, `eco_rtl6_clean3` |
+| DRC, LVS | clean | pass (LVS traces metal to the cells' pins, since the kit has no LVS deck; the DRC deck ran on 97 of the die's 481 windows, sign-off's sample) | sign-off of `eco_rtl6_clean3` |
 
 The known weaknesses are these:
 
@@ -75,10 +75,23 @@ The known weaknesses are these:
   1,500), short of the 1,500 that a slice should own. The specification records
   it as a limitation.
 - The clk_core tree is balanced on estimated wires. Routed, the three
-  flip-flops of the core reset synchronizer arrive 22 ps after every other
-  sink, and the skew misses 80 ps. Without them it is 66.8 ps at SS.
-- The flow reads the functional constraints only, so it repairs no hold or
-  removal path that exists only in mode `shift` (the reset pins' paths).
+  flip-flops of the core reset synchronizer arrive after every other sink,
+  and the skew misses 80 ps (see the table).
+- The flow reads the functional constraints only. The reset pins' paths of
+  mode `shift` are met by fixed delay chains in the ECO stage, sized from
+  sign-off's reports, and two runs of the stage on different routes gave
+  removal at FF from -5.7 to +31.8 ps, so the chains are not robust.
+- The ECO stage repairs hold and slew on global-route parasitics with small
+  margins, and the last hold and slew misses come from the difference to
+  extraction. A 40% slew margin stopped its hold repair (RSZ-0064).
+- The worst setup paths start at the walker's retry index, which drives 89
+  loads through a buffer tree, and end in the issue stage, whose gated clock
+  arrives 55 ps early.
+- The flow is not exactly repeatable at a fixed thread count: two runs with
+  the same stage inputs gave the same netlist, differed by one mirrored cell
+  after placement and drifted apart from the clock tree on
+  (`runs/clean_pass.rst`, section 2). The ECO stage repeated exactly on one
+  routed block.
 - The flow bounds `scan_en` to one `clk_core` period so that its tree is
   built. Those paths lead the flow's own WNS reports, though sign-off holds
   `scan_en` constant.
@@ -90,10 +103,8 @@ The known weaknesses are these:
 - The locked `cells = 94000` is twice the specification's planned 47,000
   instances, so the sign-off size bar is looser than the specification's
   size (listed in `signoff/pending` as `size_limit`).
-- The hand-off views were written (`flow/scripts/views.tcl`) from the routed
-  block before its ECO; they are not signed-off views.
-- `make signoff` has not yet run from a clean checkout. The first pass ran
-  its stages in this work tree, with the ECO stage changed between runs.
+- The hand-off views are written from the final block, which is not signed
+  off.
 
 ## Layout of the repository
 
@@ -106,7 +117,7 @@ The known weaknesses are these:
 | `flow/` | seven-layer technology script, ORFS synthesis settings, own OpenROAD stages, constraints |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `scripts/` | own checks and the CI driver |
-| `runs/` | table of runs, run records and the layout picture |
+| `runs/` | table of runs, run records, the recorded sign-off figures and the layout picture |
 
 ## Tools
 
@@ -130,8 +141,12 @@ early sign-off run on the placed database, and the floorplan and scan check.
 sign-off (it passes only on SIGNOFF PASS), the floorplan check and the own
 checks on the final database (four-state simulation, scan shift through every
 chain, SLVT and power-grid shares, `clk_core` skew at SS and FF, no GDS shape
-above M7), and writes the hand-off views. It takes about three hours on eight
-cores. `make views` writes the views alone into `build/views/`: GDS, LEF,
+above M7), and writes the hand-off views. From a clean checkout it takes
+about three hours on eight cores: 1 h 44 min to the routed block and
+1 h 23 min from the ECO stage to the views, of which the ECO stage takes
+52 min and the whole sign-off 17 min. `make signoff RECORD=--record` also renews
+`runs/signoff.csv`, the figures that sign-off's record check compares
+(written by `signoff run`, not by hand). `make views` writes the views alone into `build/views/`: GDS, LEF,
 netlist, SPEF, SDC and one Liberty file for each of SS, TT and FF, each
 written in a session of its own. Other targets: `make bench`, `make model`,
 `make tech`, `make synth`, `make place`, `make early`, `make own-checks`,
@@ -141,5 +156,5 @@ written in a session of its own. Other targets: `make bench`, `make model`,
 
 Checks run at commit 7c1a71d: `make ci` passed in a fresh clone with an
 empty HOME (4 passed, 0 failed, 19 minutes on four cores, coverage
-included). Later commits change only documents and the ECO stage, which CI
-does not run.
+included). Later commits change documents, `signoff/pending`, the top
+Makefile's sign-off target and the ECO stage, which CI does not run.
