@@ -188,9 +188,11 @@ The skew check failed. The reset synchronizer's leaf arrives last again
 (510.0 ps at SS), but only 7 ps after the next sink, and the other sinks
 spread 82 ps. The GDS layer check did not run within ``make signoff``: the
 Makefile ran it in one make call after the skew check, which stopped that
-call. It was run by hand on the same GDS with the same command, and the
-Makefile now runs every own check with ``make -k``. The hand-off views were
-then written from the final block.
+call. It was run by hand on the same GDS with the same command. The
+Makefile now runs every own check with ``make -k``, and ``make
+final-checks`` at commit fc8b4ea, in the same clone and on the same final
+block, ran the GDS layer check after the failed skew check, with the same
+results. The hand-off views were written from the final block.
 
 
 5. Not done or not checked

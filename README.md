@@ -34,8 +34,10 @@ bench, coverage and mutants passed. The misses are setup at SS, a few hold
 endpoints, data slew on a few scan-enable pins and clock-pin slew at TT,
 each listed in `signoff/pending` with its figure and cause. Of the own
 checks the skew check fails and the others pass on the final database. The
-GDS layer check ran by hand on that GDS, because the Makefile skipped it
-after the failed skew check, which the next commit corrects.
+GDS layer check first ran by hand on that GDS, because the Makefile skipped
+it after the failed skew check. With that corrected (commit fc8b4ea),
+`make final-checks` in the same clone ran every own check with the same
+results.
 
 The RTL is frozen at commit 5907cc5, the last commit that changed `rtl/`.
 Later RTL changes need a reason from a report, a review or a failing test.
