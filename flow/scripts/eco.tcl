@@ -94,12 +94,19 @@ proc unguided_nets {} {
   return $count
 }
 
-# The router is told of each changed net by a reconnection, since the edits
-# were made before incremental routing began. Detailed routing on the routed
-# block then stopped with DRT-1231 (a pin without access point) on a net that
-# no edit had touched, so every wire is taken off once the guides are saved,
-# and the router follows the guides, which keep the old routes of the nets
-# that did not change.
+# Incremental global routing takes up only the nets that its callbacks saw
+# change, so it is started before the first edit. A buffer added before the
+# start got no guides, and reconnecting a pin afterwards did not mark its net
+# (run grt, four test nets on the landing run's routed block): that left the
+# landing run's 721 nets without guides. The changed nets are routed
+# globally again and the others keep their guides.
+#
+# Detailed routing then follows the guides with every wire taken off. With
+# the unchanged nets' wires kept (run e2), track assignment took up all
+# 531,000 guide wires again and the first pass stood at 2.2 million
+# violations at 60%; on a routed block, detailed routing of the changed nets
+# alone had also stopped on DRT-1231 (a pin without access point) on a net
+# that no edit had touched (run ecor).
 proc route_changes {} {
   global block build reports
   set changed [changed_nets]
@@ -108,28 +115,15 @@ proc route_changes {} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   puts "eco  [llength $changed] nets changed"
-  global_route -start_incremental
-  foreach net $changed {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} continue
-    $iterm disconnect
-    $iterm connect $net
-  }
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  set unguided [unguided_nets]
+  if {$unguided > 0} { error "eco: $unguided nets without guides after incremental global routing" }
 
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-
-  # On the frozen outline the incremental route left 721 nets without guides,
-  # so the block is then routed globally afresh.
-  if {[unguided_nets] > 0} {
-    puts "eco  [unguided_nets] nets without guides, global route afresh"
-    global_route -congestion_report_file $reports/eco_congestion_full.rpt
-  }
-  if {[unguided_nets] > 0} { error "eco: [unguided_nets] nets without guides after global routing" }
   global_connect
   detailed_route \
     -output_drc  $reports/eco_drc.rpt \
@@ -147,13 +141,63 @@ proc repair {hold_margin} {
 }
 
 # ------------------------------------------------------------------------------
-# Extracted timing
+# Extracted timing, and the estimate for changed nets
 # ------------------------------------------------------------------------------
+# Wire capacitance of a sample of signal nets, at SS
+proc wire_capacitance {names} {
+  set total 0.0
+  foreach name $names {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} { error "eco: net $name not found in timing" }
+    tee -quiet -variable report [list report_net -corner slow [get_full_name $net]]
+    if {![regexp {Wire capacitance: ([0-9.]+)} $report -> capacitance]} {
+      error "eco: no wire capacitance for $name in: $report"
+    }
+    set total [expr {$total + $capacitance}]
+  }
+  return $total
+}
+
+# The placement estimate gave the routed block's signal nets 21% less wire
+# capacitance than their extraction, and up to 26% less on the longer nets
+# (run cal, every 25th net), so repair saw the nets that it changed as
+# faster than they route. The block is measured here: the estimate's signal
+# capacitance per unit length is scaled by the ratio over every 20th signal
+# net, so that changed nets are estimated as the routed ones extract.
+proc calibrate_estimate {spef} {
+  global block tech
+  set names {}
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {[incr count] % 20 != 0} continue
+    if {[get_nets -quiet [$net getName]] ne ""} { lappend names [$net getName] }
+  }
+  estimate_parasitics -placement
+  set estimated [wire_capacitance $names]
+  read_extracted_spef $spef
+  set extracted [wire_capacitance $names]
+  set stream [open $tech/setRC.tcl]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text -> resistance capacitance]} {
+    error "eco: no signal wire RC in $tech/setRC.tcl"
+  }
+  set ratio [expr {$extracted / $estimated}]
+  set_wire_rc -signal -resistance $resistance -capacitance [expr {$capacitance * $ratio}]
+  puts [format "eco  estimate calibrated on %d nets: wire capacitance %.1f fF estimated, %.1f fF extracted, signal capacitance scaled by %.3f" \
+    [llength $names] $estimated $extracted $ratio]
+}
+
 # Placement is made the estimate for changed nets before the extraction is read.
+extract_to $build/eco_before.spef
+calibrate_estimate $build/eco_before.spef
 estimate_parasitics -placement
-read_extracted $build/eco_before.spef
+read_extracted_spef $build/eco_before.spef
 timing_summary routed
 take_snapshot
+global_route -start_incremental
 
 # ------------------------------------------------------------------------------
 # Clock-pin slew
@@ -214,10 +258,9 @@ read_extracted $build/eco_edited.spef
 # ------------------------------------------------------------------------------
 # Hold at FF read up to 29 ps worse on extraction than on global-route
 # parasitics, so the repair runs on the extracted wires, with the nets that
-# it changes estimated from placement. A second round in the same session
-# left 1,426 nets that the first round had made without guides, and so
-# without wires, while it gained 4 ps of setup and lost 1 ps of hold, so
-# there is one round.
+# it changes estimated from placement (calibrated above). There is one
+# round: a second one on the release block (run ecox5) gained 4 ps of setup
+# and lost 1 ps of hold, for another detailed route.
 repair 5
 timing_summary repaired
 route_changes

@@ -21,12 +21,20 @@ proc timing_summary {label} {
 # extraction rules. The port budgets take as reference the register whose
 # clock arrives nearest the mean, so the constraints are read again once the
 # extracted wires are in, as sign-off reads them.
-proc read_extracted {spef} {
+proc extract_to {spef} {
   global tech
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $tech/rcx_patterns.rules
   write_spef $spef
+}
+
+proc read_extracted_spef {spef} {
   read_spef -corner slow $spef
   read_spef -corner fast $spef
   read_constraints
+}
+
+proc read_extracted {spef} {
+  extract_to $spef
+  read_extracted_spef $spef
 }
