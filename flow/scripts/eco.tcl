@@ -100,30 +100,12 @@ proc unguided_nets {} {
 # (run grt, four test nets on the landing run's routed block): that left the
 # landing run's 721 nets without guides. The changed nets are routed
 # globally again and the others keep their guides.
-#
-# Detailed routing then follows the guides with every wire taken off. With
-# the unchanged nets' wires kept (run e2), track assignment took up all
-# 531,000 guide wires again and the first pass stood at 2.2 million
-# violations at 60%; on a routed block, detailed routing of the changed nets
-# alone had also stopped on DRT-1231 (a pin without access point) on a net
-# that no edit had touched (run ecor).
 proc route_changes {} {
   global block build reports
-  set changed [changed_nets]
-  foreach net $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  puts "eco  [llength $changed] nets changed"
+  puts "eco  [llength [changed_nets]] nets changed"
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
   set unguided [unguided_nets]
   if {$unguided > 0} { error "eco: $unguided nets without guides after incremental global routing" }
-
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
   global_connect
   detailed_route \
     -output_drc  $reports/eco_drc.rpt \
@@ -190,9 +172,28 @@ proc calibrate_estimate {spef} {
     [llength $names] $estimated $extracted $ratio]
 }
 
-# Placement is made the estimate for changed nets before the extraction is read.
 extract_to $build/eco_before.spef
 calibrate_estimate $build/eco_before.spef
+
+# Detailed routing follows the guides with every wire taken off, so the wires
+# go before global routing starts, and the guides that the block was routed
+# along become the global router's usage (estimate_parasitics -global_routing
+# loads them). With the wires still in place at the start, the router counted
+# them as obstructions and routed the changed nets around them: a new
+# 25-load net extracted 63 fF where its estimate was 26 fF, and setup fell
+# from -8.1 ps repaired to -96.2 ps routed (run e1). With the unchanged
+# nets' wires kept through detailed routing (run e2), track assignment took
+# up all 531,000 guide wires again and the first pass stood at 2.2 million
+# violations at 60%; on a routed block, detailed routing of the changed nets
+# alone had also stopped on DRT-1231 (run ecor).
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+estimate_parasitics -global_routing
+
+# Placement is made the estimate for changed nets before the extraction is read.
 estimate_parasitics -placement
 read_extracted_spef $build/eco_before.spef
 timing_summary routed
@@ -248,10 +249,12 @@ foreach bterm [$block getBTerms] {
 legalize
 
 # Repair refuses to start while the edits above leave nets for the estimator
-# to update (EST-0104), so the block is estimated afresh and extracted again.
-# Nets without wires keep their estimate.
+# to update (EST-0104), so the block is estimated afresh and the routed
+# block's extraction is read again. The leaf buffers' nets keep their pins;
+# the port nets lost theirs to the new buffers and are estimated once
+# repair changes them.
 estimate_parasitics -placement
-read_extracted $build/eco_edited.spef
+read_extracted_spef $build/eco_before.spef
 
 # ------------------------------------------------------------------------------
 # Repair
