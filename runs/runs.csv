@@ -35,3 +35,10 @@ route_rtl7_land,route,-76.6,-10871.3,-16.5,0,0,,closure_2.rst
 ctsb_bias45,cts,19.5,0.0,-1.2,,,,closure_2.rst
 ctsb_bias45,groute,-85.6,-1855.6,-61.9,,,,closure_2.rst
 eco_rtl7_land,eco,-56.3,-2761.2,-64.5,,0,,closure_2.rst
+e1,eco,-96.2,-19125.2,-29.1,,0,,closure_3.rst
+e2,eco,,,,,,,closure_3.rst
+e3,eco,-50.2,-448.1,-11.7,,0,,closure_3.rst
+e4,eco,-53.5,-135.7,-0.2,,0,,closure_3.rst
+groute_rtl7_land3,groute,-82.6,-2673.6,-23.6,0,,,closure_3.rst
+route_rtl7_land3,route,-75.7,-14965.7,-18.4,0,0,,closure_3.rst
+eco_rtl7_land3,eco,-47.5,-651.2,-11.9,,0,,closure_3.rst

@@ -15,38 +15,35 @@ The block is hardened flat as `ivy_sft` in ASAP7 on a seven-layer stack
 ![Routed layout](runs/landing_small.png)
 
 The picture shows the final block of this round's landing run (commit
-d3d07ff with the ECO stage of 7e95cdb) on the frozen outline: key banks in
-three columns on each side of the central logic column, action banks and
-the path table at the ends, descriptor pins on the north edge and decision
-pins on the south edge. `runs/routed.png` is release 1.0's block at 2,400
-pixels.
+2b33eee, one uninterrupted `make signoff` from a clean checkout) on the
+frozen outline: key banks in three columns on each side of the central
+logic column, action banks and the path table at the ends, descriptor pins
+on the north edge and decision pins on the south edge. `runs/routed.png` is
+release 1.0's block at 2,400 pixels.
 
 ## Status
 
 The design is **not signed off**. The latest layout is the final block of
-this round's landing run (`runs/closure_2.rst`, section 7), the first on the
-frozen outline. It was built from a clean checkout at commit **d3d07ff**
-through routing; its ECO stage stopped on 721 nets without guides, and
-`make signoff RECORD=--record` was run again in the same clone with the ECO
-stage of commit 7e95cdb, so it is not one uninterrupted run at one commit.
-Its whole sign-off ended **SIGNOFF FAIL**: 24 checks passed, slack, clocks
-and electrical are open, and the goals check failed only because the
-pending row of the die area, which now passes at 43,504 um2, was still
-listed. The port-register skew now passes (20.0 ps). DRC, LVS, routing,
-the power grid, IR drop, placement, macros, equivalence, crossings, the
-constraint checks, gate simulation, power, bench, coverage and mutants
-passed. `signoff run --release` was not run on this block.
+this round's landing run (`runs/closure_3.rst`, section 7): one
+uninterrupted `make signoff RECORD=--record` from a clean checkout at
+commit **2b33eee**, the frozen outline. Its whole sign-off ended **SIGNOFF
+OPEN**: 25 checks passed, and slack, clocks and electrical are open. Setup
+misses by 47.5 ps at SS (82 endpoints, SRAM outputs through the select
+stage's parity tree), hold by 11.9 ps at FF (4 endpoints), clock-pin slew
+at TT reaches 65.6 ps on 7 pins, and 7 SRAM clock buffer inputs reach 340
+ps of slew. DRC, LVS, routing, the power grid, IR drop, placement, macros,
+equivalence, crossings, the constraint checks, gate simulation, power,
+bench, coverage, mutants and the die area goal passed, and the
+port-register skew passes (23.6 ps). Of the own checks, only the
+`clk_core` skew fails (115.7 ps at SS, 116.3 ps at FF, against 80 ps).
+`signoff run --release` was not run on this block.
 
 Release 1.0 (commit **48224de**, `runs/release_1_0.rst`) is still the last
 release: one uninterrupted `make signoff` from a clean checkout, SIGNOFF
 FAIL, with `signoff run --release` also SIGNOFF FAIL. Its figures are in
 `runs/release_1_0.rst` and in the integration notes.
 
-Commits after d3d07ff change the flow: 7e95cdb (the ECO stage's fresh
-global route, used by the landing run's ECO stage) and 2b13852 (openroad
-with address-space randomization off, which no run has built through
-routing). Each open item stands in `signoff/pending` with its figure and
-cause.
+Each open item stands in `signoff/pending` with its figure and cause.
 
 The RTL changed once after the freeze at 5907cc5: commit 8100e15 gives the
 stash's retry read a registered one-hot select, because the sign-off of run
@@ -64,27 +61,27 @@ the SRAMs are estimates.
 | Sustained throughput | >= 0.85 descriptors per cycle | 0.921; 0.851 across an epoch change | bench `+test=workload`, `+test=epoch_long`, landing run |
 | Latency without contention | <= 10 cycles | 7 cycles | bench `+test=directed` |
 | Placed instances | about 47,000 | 46,402 at placement | `place_rtl6_stash24_m7` |
-| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.1 GHz (909 ps) | **WNS -56.3 ps, 214 endpoints: not met** | sign-off, landing run |
-| Hold, 8 ps | >= 0 | **-18.6 ps at SS (17 endpoints), -31.5 ps at TT, -64.5 ps at FF (627 endpoints, worst into the path-table SRAM): not met** | sign-off, landing run |
+| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.1 GHz (909 ps) | **WNS -47.5 ps, 82 endpoints (SRAM outputs through the parity tree): not met** | sign-off, landing run |
+| Hold, 8 ps | >= 0 | met at SS and TT; **-11.9 ps at FF (4 endpoints, a scan path into a counter): not met** | sign-off, landing run |
 | clk_reg | 200 MHz, asynchronous | met | sign-off, landing run |
 | Scan shift mode | 100 MHz, resets held released | setup met; **hold as in mode func: not met** | sign-off, landing run |
 | Port budgets | 410 ps in, 360 ps out, 2.5 ns register port | in the SDC, accepted by sign-off | sign-off, landing run |
-| Port-register skew | within 5% of the period of the mean | 20.0 ps against 45.5 ps | sign-off, landing run |
+| Port-register skew | within 5% of the period of the mean | 23.6 ps against 45.5 ps | sign-off, landing run |
 | Outline | 361.263 x 120.421 um (43,504 um2) | met | sign-off goal, landing run |
 | Pin sides | north, south, west as specified | pass | `check_floorplan`, landing run |
-| Layers | M1 to M7 only | no GDS shape above M7 (848,570 shapes on 39 layers) | `make gds-layers`, landing run |
+| Layers | M1 to M7 only | no GDS shape above M7 (863,502 shapes on 39 layers) | `make gds-layers`, landing run |
 | Power share of M6 and M7 tracks | <= 30% | 16.95% and 26.36% | `make power-share`, landing run |
 | Power | (recorded) | 111.0 mW at the workload, TT | sign-off, landing run |
-| Static IR drop | <= 3% per rail | 2.09% (14.7 mV) on the worse rail, fed at the M7 supply pins | sign-off, landing run |
-| clk_core skew | <= 80 ps | **140.0 ps at SS, 138.0 ps at FF: not met** | `scripts/clock_skew.tcl`, landing run |
-| Clock-pin slew at TT | <= 60 ps | **74.4 ps on 17 pins: not met** | sign-off, landing run |
-| Data slew | <= 320 ps | **431 ps at SS on 79 pins, 69 and 68 pins at TT and FF: not met** | sign-off, landing run |
-| SLVT share | <= 32% of instances | 8.94% on the final block | `make slvt-share`, landing run |
+| Static IR drop | <= 3% per rail | 2.10% (14.7 mV) on the worse rail, fed at the M7 supply pins | sign-off, landing run |
+| clk_core skew | <= 80 ps | **115.7 ps at SS, 116.3 ps at FF: not met** | `scripts/clock_skew.tcl`, landing run |
+| Clock-pin slew at TT | <= 60 ps | **65.6 ps on 7 pins: not met** | sign-off, landing run |
+| Data slew | <= 320 ps | **340 ps at SS, 345 ps at FF on 7 pins (SRAM clock buffer inputs): not met** | sign-off, landing run |
+| SLVT share | <= 32% of instances | 9.03% on the final block | `make slvt-share`, landing run |
 | Global-route overflow, router violations | 0 | 0 and 0 | landing run |
 | DRC, LVS | clean | pass (LVS traces metal to the cells' pins, since the kit has no LVS deck; the DRC deck ran on sign-off's sample of windows) | sign-off, landing run |
 
-"Landing run" is the run of `runs/closure_2.rst`, section 7 (commit d3d07ff,
-ECO stage of 7e95cdb).
+"Landing run" is the run of `runs/closure_3.rst`, section 7 (commit
+2b33eee, one uninterrupted `make signoff` from a clean checkout).
 
 The known weaknesses are these:
 
@@ -93,34 +90,39 @@ The known weaknesses are these:
   the 1,500 that a slice should own. The specification's capacity section
   derives the limit with a fill model (`make -C model fill_limit`) and lists
   what would lift it; 1,500 flows lies at the threshold of the geometry.
-- The ECO stage now repairs on extracted parasitics, with the changed nets
-  estimated from placement, and then takes every wire off and routes in
-  detail along the guides, because an incremental detailed route stopped
-  with DRT-1231. On the release run's routed block one round took setup
-  from -67.6 to -38.2 ps and hold at FF from -17.4 to -9.6 ps (run `ecox5`),
-  but every data net is routed again, so the repaired margin does not hold.
-  On the frozen outline the incremental global route left 721 nets without
-  guides, the stage routed globally afresh, the clock nets moved (an SRAM
-  clock by 58 ps) and hold at FF fell to -64.5 ps (`runs/closure_2.rst`).
-  An ECO that routes only the changed nets is still needed.
-- The clk_core skew is 140.0 ps at SS on the landing run's final block
-  (111.9 ps on its routed block before the ECO stage). The tree stage
-  balances on placement estimates, and the routed arrivals of whole
-  subtrees move by tens of picoseconds, in a direction that changed with
-  the placement. Balancing on global routes, trimming the routed tree on
-  extraction and an offset for the gated subtrees were tried and missed
-  (`runs/closure_1.rst`, `runs/closure_2.rst`). The SRAM clock pins face
-  the die edges, so their buffers stand 10 to 50 um away.
+- The ECO stage repairs on extracted parasitics in one round, with the nets
+  it changes estimated from placement (the estimate's capacitance
+  calibrated on the block's extraction), routes the changed nets globally
+  in incremental mode against the old guides and then takes every wire off
+  and routes in detail along the guides. Routing only the changed nets in
+  detail was tried and failed (track assignment took up every net, and
+  DRT-1231 on a routed block), so every data net is routed again. A second
+  round on the same block took hold at FF from -11.7 to -0.2 ps but did not
+  change the worst setup path (run `e4`, `runs/closure_3.rst`, section 5);
+  the landing run has one round.
+- The worst setup paths start at SRAM outputs (240 ps clock to output in
+  the typical-only model) and run through the select stage's parity tree.
+  On the landing run's worst path the SRAM's clock arrives at 425.8 ps
+  (late) and the capturing register's at 358.9 ps (early, derated), 29 ps
+  of which common-path pessimism removal gives back. The SRAM clock pins
+  face the die edges, so their buffers stand 6 to 52 um from the pins,
+  and they are fed over up to 197 um of wire, whose slew is the data-slew
+  miss (`runs/closure_3.rst`, section 7).
+- The clk_core skew is 115.7 ps at SS on the landing run's final block; the
+  SRAMs arrive from 389.7 to 492.0 ps and the registers from 376.3 ps. The
+  tree stage balances on placement estimates, and the routed arrivals of
+  whole subtrees move by tens of picoseconds, in a direction that changed
+  with the placement. Balancing on global routes, trimming the routed tree
+  on extraction and an offset for the gated subtrees were tried and missed
+  (`runs/closure_1.rst`, `runs/closure_2.rst`).
 - The scan-enable distribution is not a planned tree; its slew is left to
   repair, and the `scan_in[6]` hold path has no delay planned at the chain
   head.
-- Repeatability: the tree stage walked a Tcl array keyed by object
-  handles and built different trees in two clean builds; it now walks the
-  nodes in name order. Two runs from the same placement then still
-  mirrored three hold buffers differently, and with address-space
-  randomization off (`setarch -R`, now in the flow) they wrote identical
-  databases. No stage after the tree stage has yet been run twice that way
-  (`runs/closure_2.rst`, section 4).
+- Repeatability: with the tree stage walking its nodes in name order and
+  openroad under `setarch -R`, two clean runs at 8 threads wrote
+  byte-identical databases through the tree stage and printed the same
+  global-route figures (`runs/closure_3.rst`, section 6). The routed
+  databases of two runs have not been compared.
 - Two mutants survive within the bars (30 of 30, 18 of 20). Both only write
   or read the banks while the core reset's clear runs, which no port can
   see; the design review gives the argument. The new reset case checks that
@@ -179,8 +181,9 @@ above M7), writes the hand-off views and reads them back (`make
 views-check`). From a clean checkout the release run took 3 h 19 min on eight
 cores: 1 h 28 min to the routed block, 73 min for the ECO stage and 19 min
 for the whole sign-off (`runs/release_1_0.rst`). This round's landing run
-reached the routed block in 1 h 17 min, and its ECO stage on extraction took
-37 minutes (`runs/closure_2.rst`, section 7). `make signoff
+reached the routed block in 1 h 13 min, its ECO stage took 61 minutes, and
+the whole sign-off ended 2 h 39 min after the start (`runs/closure_3.rst`,
+section 7). `make signoff
 RECORD=--record` also renews `runs/signoff.csv`, the figures that sign-off's
 record check compares (written by `signoff run`, not by hand). `make views`
 writes the views alone into `build/views/`: GDS, LEF, netlist, one SPEF and
@@ -197,6 +200,7 @@ Checks run: `make ci` passed in a fresh clone with an empty HOME at commit
 418a390 (openroad under `setarch -R`, 19 minutes on seven cores) and at
 commit 268e002 (14 minutes on eight cores), building the frozen outline
 through placement (die 361.263 x 120.421 um, starting utilization 45.47%).
+The project's CI passed again at commit 577efb5 (652 s).
 `make function` (bench, coverage, mutants) passed at commit aa65ed5, and
 the landing run's sign-off passed the bench, coverage and mutants again at
-d3d07ff.
+2b33eee.
