@@ -200,7 +200,9 @@ Checks run: `make ci` passed in a fresh clone with an empty HOME at commit
 418a390 (openroad under `setarch -R`, 19 minutes on seven cores) and at
 commit 268e002 (14 minutes on eight cores), building the frozen outline
 through placement (die 361.263 x 120.421 um, starting utilization 45.47%).
-The project's CI passed again at commit 577efb5 (652 s).
+The project's CI passed again at commit 577efb5 (652 s), and `.ci/run`
+passed in a fresh clone with an empty HOME at commit d0edbcd (13 minutes on
+eight cores).
 `make function` (bench, coverage, mutants) passed at commit aa65ed5, and
 the landing run's sign-off passed the bench, coverage and mutants again at
 2b33eee.
