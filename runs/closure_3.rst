@@ -1,11 +1,12 @@
 Closure, third round: the ECO stage's routing and estimate
 ==========================================================
 
-The runs of sections 1 to 4 were made on the routed database of the second
+The runs of sections 1 to 5 were made on the routed database of the second
 round's landing run (``route_rtl7_land``, commit d3d07ff, frozen outline;
-``runs/closure_2.rst``, section 7), each in a build folder of its own, at 4
-or 6 threads pinned to cores of their own and with address-space
-randomization off, while the landing runs used cores 6 to 13. They decided
+``runs/closure_2.rst``, section 7), or on a result of them (run ``e4``),
+each in a build folder of its own, at 4 or 6 threads pinned to cores of
+their own and with address-space randomization off, while the landing runs
+used cores 6 to 13. They decided
 commits 5197e58 and 2b33eee. The landing run of this round is recorded in
 section 7.
 
@@ -40,9 +41,10 @@ split were routed. Reconnecting a pin did not mark a net for the router, and
 a net that lost its guides before the start stayed without them; a net
 that kept its old guides kept them. The landing run's repair and port
 buffers had created 61 + 21 + 634 + 5 = 721 buffers (slew, setup, hold and
-port buffers in its log), one new net each, before the start: the 721 nets. The ECO stage now starts the incremental global route
-before its first edit, so that the router sees every edit, and it fails on a
-net without guides instead of routing the block afresh (commit 5197e58).
+port buffers in its log), one new net each, before the start: the 721
+nets. The ECO stage now starts the incremental global route before its
+first edit, so that the router sees every edit, and it fails on a net
+without guides instead of routing the block afresh (commit 5197e58).
 
 2. The estimate of the changed nets
 -----------------------------------
@@ -87,7 +89,7 @@ guide of the block again::
         Completing 40% with 1358250 violations.
         Completing 60% with 2202405 violations.
 
-at 17 GB of memory, against 12,310 and 34,271 violations at the same points
+at 17 GB of memory, against 12,310 and 25,029 violations at the same points
 of the first pass with every wire removed (run ``e1``, section 4). The run
 was stopped. Together with the DRT-1231 stop of run ``ecor`` (second round,
 section 2), this leaves detailed routing along the kept guides with every
@@ -139,8 +141,8 @@ threads::
     timing  eco         47.5 min  setup WNS   -50.2 ps TNS    -448.1 ps ... hold WNS     3.1 ps (slow)   -11.7 ps TNS    -12.3 ps (fast)
     eco  extracted: 4 slew and 0 load violations
 
-Detailed routing converged as the landing run's own routing did (54,327
-violations after the first pass, none after the tenth). Against run ``e1``
+Detailed routing converged in nine passes (54,327 violations after the
+first, none after the ninth), as the block's own routing did in ten. Against run ``e1``
 the setup TNS fell from -19,125 to -448 ps, hold at SS passes and the slew
 violations fell from 134 to 4. Against the second round's landing ECO
 (fresh global route) setup went from -56.3 to -50.2 ps (TNS -2,761 to
@@ -262,7 +264,9 @@ equivalence, crossings, the constraint checks, gate simulation, bench,
 coverage, mutants and the die area goal passed; the port-register skew
 passes at 23.6 ps.
 
-The seven data-slew pins are the inputs of SRAM clock buffers. Each SRAM's
+The seven data-slew pins are clock buffer inputs on one net, that of
+``clkbuf_3_6_0_clk_core_regs``: the SRAM clock buffers ``clkbuf_macro_10``
+and ``clkbuf_macro_0`` and five leaf buffers at the west end. Each SRAM's
 clock buffer stands beside the macro on the row nearest its pin, because
 the pins face the die edges; on the final block the buffers stand 6 to 52
 um from the pins and their inputs are fed over 0.3 to 197 um of wire from

@@ -30,8 +30,8 @@ commit **2b33eee**, the frozen outline. Its whole sign-off ended **SIGNOFF
 OPEN**: 25 checks passed, and slack, clocks and electrical are open. Setup
 misses by 47.5 ps at SS (82 endpoints, SRAM outputs through the select
 stage's parity tree), hold by 11.9 ps at FF (4 endpoints), clock-pin slew
-at TT reaches 65.6 ps on 7 pins, and 7 SRAM clock buffer inputs reach 340
-ps of slew. DRC, LVS, routing, the power grid, IR drop, placement, macros,
+at TT reaches 65.6 ps on 7 pins, and seven clock buffer inputs on one
+160-um tree net (two of them SRAM clock buffers) reach 340 ps of slew. DRC, LVS, routing, the power grid, IR drop, placement, macros,
 equivalence, crossings, the constraint checks, gate simulation, power,
 bench, coverage, mutants and the die area goal passed, and the
 port-register skew passes (23.6 ps). Of the own checks, only the
@@ -75,7 +75,7 @@ the SRAMs are estimates.
 | Static IR drop | <= 3% per rail | 2.10% (14.7 mV) on the worse rail, fed at the M7 supply pins | sign-off, landing run |
 | clk_core skew | <= 80 ps | **115.7 ps at SS, 116.3 ps at FF: not met** | `scripts/clock_skew.tcl`, landing run |
 | Clock-pin slew at TT | <= 60 ps | **65.6 ps on 7 pins: not met** | sign-off, landing run |
-| Data slew | <= 320 ps | **340 ps at SS, 345 ps at FF on 7 pins (SRAM clock buffer inputs): not met** | sign-off, landing run |
+| Data slew | <= 320 ps | **340 ps at SS, 345 ps at FF on 7 pins (clock buffer inputs on one tree net): not met** | sign-off, landing run |
 | SLVT share | <= 32% of instances | 9.03% on the final block | `make slvt-share`, landing run |
 | Global-route overflow, router violations | 0 | 0 and 0 | landing run |
 | DRC, LVS | clean | pass (LVS traces metal to the cells' pins, since the kit has no LVS deck; the DRC deck ran on sign-off's sample of windows) | sign-off, landing run |
