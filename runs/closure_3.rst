@@ -315,3 +315,35 @@ summary listing the sign-off and own-check steps as failed::
 
 ``signoff run --release`` was not run on this block; release 1.0 stays the
 last release.
+
+8. Repeaters on long clock wires
+--------------------------------
+
+The data-slew miss of the landing run lies on the 160-um net of
+``clkbuf_3_6_0_clk_core_regs``, which also carries the latest sinks (the
+west-end leaves and two SRAMs). Run ``x1`` built the tree from the landing
+run's placement with ``-distance_between_buffers 60`` added to
+``clock_tree_synthesis``, so that the builder puts buffers along every
+clock wire longer than 60 um, and ran the routing stage after it (6
+threads, cores 8 to 13):
+
+====================================  ======================  ======================
+Point                                 Landing run             ``x1``
+====================================  ======================  ======================
+tree balanced (estimate, SS)          405.9 to 452.8 ps       483.9 to 556.2 ps
+tree repaired: setup, hold FF         +3.3 ps, -1.8 ps        +2.1 ps, -49.2 ps
+hold buffers at the tree stage        7,039                   22 (RSZ-0064)
+global route repaired: setup          -82.6 ps                (stopped)
+global route: setup, hold FF          -143.7 ps, -107.0 ps    -88.3 ps, -58.3 ps
+====================================  ======================  ======================
+
+The repeaters made every clock path longer: the balanced insertion delay
+rose by about 80 ps and its spread from 46.8 to 72.4 ps on the estimate,
+and hold repair at the tree stage stopped after 22 buffers with RSZ-0064,
+leaving hold at FF at -49.2 ps. Setup read 55 ps better after global
+routing, but hold repair on the global routes was still running on 2,277
+endpoints 30 minutes in, and the run was stopped there, before detailed
+routing. The setting acts on every clock wire, where the miss is on one
+net; it was not committed. Buffering the west end's feed alone, or
+facing the SRAM clock pins to the logic so that their buffers can stand
+at the pins, are the candidates left.

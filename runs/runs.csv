@@ -42,3 +42,5 @@ e4,eco,-53.5,-135.7,-0.2,,0,,closure_3.rst
 groute_rtl7_land3,groute,-82.6,-2673.6,-23.6,0,,,closure_3.rst
 route_rtl7_land3,route,-75.7,-14965.7,-18.4,0,0,,closure_3.rst
 eco_rtl7_land3,eco,-47.5,-651.2,-11.9,,0,,closure_3.rst
+x1,cts,2.1,0.0,-49.2,,,,closure_3.rst
+x1,groute,-88.3,-25680.1,-58.3,,,,closure_3.rst
