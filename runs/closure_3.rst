@@ -333,8 +333,8 @@ Point                                 Landing run             ``x1``
 tree balanced (estimate, SS)          405.9 to 452.8 ps       483.9 to 556.2 ps
 tree repaired: setup, hold FF         +3.3 ps, -1.8 ps        +2.1 ps, -49.2 ps
 hold buffers at the tree stage        7,039                   22 (RSZ-0064)
-global route repaired: setup          -82.6 ps                (stopped)
 global route: setup, hold FF          -143.7 ps, -107.0 ps    -88.3 ps, -58.3 ps
+global route repaired: setup, hold    -82.6 ps, -23.6 ps      (stopped)
 ====================================  ======================  ======================
 
 The repeaters made every clock path longer: the balanced insertion delay
@@ -342,7 +342,7 @@ rose by about 80 ps and its spread from 46.8 to 72.4 ps on the estimate,
 and hold repair at the tree stage stopped after 22 buffers with RSZ-0064,
 leaving hold at FF at -49.2 ps. Setup read 55 ps better after global
 routing, but hold repair on the global routes was still running on 2,277
-endpoints 30 minutes in, and the run was stopped there, before detailed
+endpoints about 30 minutes in, and the run was stopped there, before detailed
 routing. The setting acts on every clock wire, where the miss is on one
 net; it was not committed. Buffering the west end's feed alone, or
 facing the SRAM clock pins to the logic so that their buffers can stand
