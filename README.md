@@ -44,6 +44,8 @@ FAIL, with `signoff run --release` also SIGNOFF FAIL. Its figures are in
 `runs/release_1_0.rst` and in the integration notes.
 
 Each open item stands in `signoff/pending` with its figure and cause.
+Commits after 2b33eee change only the run records, the README and the
+pending list.
 
 The RTL changed once after the freeze at 5907cc5: commit 8100e15 gives the
 stash's retry read a registered one-hot select, because the sign-off of run
