@@ -92,16 +92,16 @@ The known weaknesses are these:
   the 1,500 that a slice should own. The specification's capacity section
   derives the limit with a fill model (`make -C model fill_limit`) and lists
   what would lift it; 1,500 flows lies at the threshold of the geometry.
-- The ECO stage repairs on extracted parasitics in one round, with the nets
-  it changes estimated from placement (the estimate's capacitance
-  calibrated on the block's extraction), routes the changed nets globally
-  in incremental mode against the old guides and then takes every wire off
-  and routes in detail along the guides. Routing only the changed nets in
-  detail was tried and failed (track assignment took up every net, and
-  DRT-1231 on a routed block), so every data net is routed again. A second
-  round on the same block took hold at FF from -11.7 to -0.2 ps but did not
-  change the worst setup path (run `e4`, `runs/closure_3.rst`, section 5);
-  the landing run has one round.
+- The ECO stage extracts the routed block, takes every wire off, repairs
+  on the extraction in one round with the nets it changes estimated from
+  placement (the estimate's capacitance calibrated on the block's
+  extraction), routes the changed nets globally in incremental mode against
+  the old guides and routes the whole block in detail along the guides.
+  Routing only the changed nets in detail was tried and failed (track
+  assignment took up every net, and DRT-1231 on a routed block), so every
+  net is routed again. A second round on another block took hold at FF
+  from -11.7 to -0.2 ps but did not change the worst setup path (run `e4`,
+  `runs/closure_3.rst`, section 5); the landing run has one round.
 - The worst setup paths start at SRAM outputs (240 ps clock to output in
   the typical-only model) and run through the select stage's parity tree.
   On the landing run's worst path the SRAM's clock arrives at 425.8 ps
