@@ -10,8 +10,11 @@ set block          [ord::get_db_block]
 set balance_window 40e-12
 set delay_master   [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set strong_buffer  [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set repeater       [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set dbu            [$block getDbUnitsPerMicron]
 set delay_index    0
 set split_index    0
+set long_index     0
 
 proc clock_input {inst} {
   foreach name {A CLK} {
@@ -146,12 +149,187 @@ proc strengthen_leaves {limit} {
 }
 
 # ------------------------------------------------------------------------------
+# Long wires
+# ------------------------------------------------------------------------------
+# The placement estimate times a clock wire as a straight run on M5, which
+# held for short nets and not for long ones. On the landing run of commit
+# 2b33eee, eleven clock nets reached loads 100 to 196 um from their driver:
+# the tree builder's own level-5 nets at the west end, the SRAM buffers' feeds
+# and the subtrees raised onto a level-3 net. Extracted, the level-3 net
+# clknet_3_6_0 (13 loads over 160 um) brought 340 ps of slew to its far
+# loads, its SRAM buffer took 183 ps, and its leaves' registers and SRAMs
+# were the latest sinks of the block (478 to 492 ps against a mean of 418),
+# while the tree stage had estimated the whole spread at 47 ps.
+#
+# Each clock net's loads farther than the limit from its driver are grouped
+# (each group within half the limit of its farthest member) and fed through a
+# chain of repeaters towards the group's centre. Each repeater stands at most
+# the limit from the one before, on the free site nearest to the point one
+# limit further along the straight line, and at least half the limit closer
+# to the group, so that a chain finds its way round the SRAM columns and their
+# blockages, where no cell can stand; the last stands within half the limit
+# of the group's centre. Where the SRAMs wall a group in, so that no free site
+# within the limit brings the chain that much closer, the last repeater
+# stands at the group and its one wire crosses the SRAMs.
+proc distance {x1 y1 x2 y2} {
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend keepouts [$inst getBBox] }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} { lappend keepouts [$blockage getBBox] }
+}
+
+proc is_free {x y} {
+  global keepouts block dbu
+  set core [$block getCoreArea]
+  set margin [expr {2 * $dbu}]
+  if {$x < [$core xMin] + $margin || $x > [$core xMax] - $margin} { return 0 }
+  if {$y < [$core yMin] + $margin || $y > [$core yMax] - $margin} { return 0 }
+  foreach box $keepouts {
+    if {$x >= [$box xMin] - $margin && $x <= [$box xMax] + $margin &&
+        $y >= [$box yMin] - $margin && $y <= [$box yMax] + $margin} { return 0 }
+  }
+  return 1
+}
+
+# The free point nearest to (x, y) within reach of (from_x, from_y) that is
+# at least the given progress closer to the goal than the start, searched on
+# a 1 um grid
+proc free_site {x y from_x from_y goal_x goal_y reach progress} {
+  global dbu
+  if {[is_free $x $y]} { return [list $x $y] }
+  set step $dbu
+  set before [expr {[distance $from_x $from_y $goal_x $goal_y] - $progress}]
+  for {set ring 1} {$ring <= 80} {incr ring} {
+    set best {}
+    set best_goal inf
+    for {set i -$ring} {$i <= $ring} {incr i} {
+      set j [expr {$ring - abs($i)}]
+      foreach sign {1 -1} {
+        set cx [expr {$x + $i * $step}]
+        set cy [expr {$y + $sign * $j * $step}]
+        if {[distance $cx $cy $from_x $from_y] > $reach} continue
+        set to_goal [distance $cx $cy $goal_x $goal_y]
+        if {$to_goal >= $before || $to_goal >= $best_goal || ![is_free $cx $cy]} continue
+        set best [list $cx $cy]
+        set best_goal $to_goal
+      }
+    }
+    if {$best ne {}} { return $best }
+  }
+  return {}
+}
+
+proc split_long_nets {limit} {
+  global block repeater long_index dbu
+  set reach [expr {$limit * $dbu}]
+  set named {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} { lappend named [list [$net getName] $net] }
+  }
+  set chains 0
+  set repeaters 0
+  foreach entry [lsort -index 0 $named] {
+    set net [lindex $entry 1]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] ok x y
+      set length [distance $x $y $driver_x $driver_y]
+      if {$length > $reach} {
+        lappend far [list $length $x $y $iterm [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set far [lsort -real -decreasing -index 0 [lsort -index 4 $far]]
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] length seed_x seed_y
+      set group {}
+      set rest {}
+      foreach load $far {
+        lassign $load length x y
+        if {[distance $x $y $seed_x $seed_y] <= $reach / 2} { lappend group $load } else { lappend rest $load }
+      }
+      set far $rest
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+      }
+      set centre_x [expr {int($sum_x / [llength $group])}]
+      set centre_y [expr {int($sum_y / [llength $group])}]
+
+      set at_x $driver_x
+      set at_y $driver_y
+      set sites {}
+      while {[llength $sites] < 8} {
+        set left [distance $at_x $at_y $centre_x $centre_y]
+        if {$sites ne {} && $left <= $reach / 2} break
+        if {$left <= $reach} {
+          set site [free_site $centre_x $centre_y $at_x $at_y $centre_x $centre_y $reach 0]
+          if {$site eq {}} { set site [list $centre_x $centre_y] }
+          lappend sites $site
+          break
+        }
+        set fraction [expr {double($reach) / $left}]
+        set ideal_x [expr {int($at_x + ($centre_x - $at_x) * $fraction)}]
+        set ideal_y [expr {int($at_y + ($centre_y - $at_y) * $fraction)}]
+        set site [free_site $ideal_x $ideal_y $at_x $at_y $centre_x $centre_y $reach [expr {$reach / 2}]]
+        if {$site eq {}} {
+          # Walled in by SRAMs: one segment over them, to the group itself
+          set site [free_site $centre_x $centre_y $at_x $at_y $centre_x $centre_y inf 0]
+          if {$site eq {}} { error "balance: no free site for a repeater of [$net getName] near [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]" }
+          lappend sites $site
+          break
+        }
+        lappend sites $site
+        lassign $site at_x at_y
+      }
+
+      set feed $net
+      foreach site $sites {
+        set buffer [odb::dbInst_create $block $repeater clkbuf_${::clock_stage}_long_$long_index]
+        set output [odb::dbNet_create $block clknet_${::clock_stage}_long_$long_index]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation {*}$site
+        $buffer setPlacementStatus PLACED
+        set feed $output
+        incr long_index
+        incr repeaters
+      }
+      foreach load $group {
+        set iterm [lindex $load 3]
+        $iterm disconnect
+        $iterm connect $feed
+      }
+      puts [format "balance  %-40s %2d loads %5.1f um away, through repeaters at %s" [$net getName] \
+        [llength $group] [expr {[distance $centre_x $centre_y $driver_x $driver_y] / $dbu}] \
+        [join [lmap site $sites { format (%.1f,%.1f) [expr {[lindex $site 0] / $dbu}] [expr {[lindex $site 1] / $dbu}] }] " "]]
+      incr chains
+    }
+  }
+  puts "balance  $chains groups of far clock loads fed through $repeaters repeaters, limit [format %.0f $limit] um"
+  return $repeaters
+}
+
+# ------------------------------------------------------------------------------
 # Balancing
 # ------------------------------------------------------------------------------
 # Subtrees whose sinks all arrive late are fed from the net one level up.
-# Raising loads the upper net, so it is done in two passes only.
-proc raise_late {} {
-  global node_min node_parent sorted_arrivals
+# Raising loads the upper net, so it is done in two passes only, and only
+# where the upper net's driver lies within the wire limit of the subtree,
+# since a raise across the block made the long wires described above.
+proc raise_late {limit} {
+  global node_min node_parent sorted_arrivals dbu
   for {set pass 1} {$pass <= 2} {incr pass} {
     measure_sinks
     eval $::clock_edit_begin
@@ -163,8 +341,12 @@ proc raise_late {} {
       if {$node_min($inst) <= $high || $parent eq "NULL" || ![is_buffer $parent]} continue
       if {$node_min($parent) > $high} continue
       set upper [[clock_input $parent] getNet]
-      if {[$upper getFirstOutput] eq "NULL"} continue
+      set upper_driver [$upper getFirstOutput]
+      if {$upper_driver eq "NULL"} continue
       set input [clock_input $inst]
+      lassign [$upper_driver getAvgXY] ok upper_x upper_y
+      lassign [$input getAvgXY] ok x y
+      if {[distance $x $y $upper_x $upper_y] > $limit * $dbu} continue
       $input disconnect
       $input connect $upper
       incr raised

@@ -154,17 +154,23 @@ detailed_placement
 # see more than 40 ps at SS becomes a BUFx24, and one still over is split in
 # two. Late subtrees are then raised and early ones delayed.
 set leaf_slew_limit 40.0
+set clock_wire_limit 80.0
 set clock_stage      cts
 set clock_parasitics {estimate_parasitics -placement}
 set clock_edit_begin {}
 set clock_edit_end   {detailed_placement}
 source $scripts/clock_balance.tcl
 
-strengthen_leaves $leaf_slew_limit
+# No clock wire reaches a load farther than the wire limit from its driver
+# (clock_balance.tcl, section long wires); the tree builder's own nets, the
+# SRAM feeds and the raised subtrees had reached up to 196 um.
+split_long_nets $clock_wire_limit
 detailed_placement
 strengthen_leaves $leaf_slew_limit
 detailed_placement
-raise_late
+strengthen_leaves $leaf_slew_limit
+detailed_placement
+raise_late $clock_wire_limit
 delay_early 8
 
 detailed_placement
@@ -181,6 +187,26 @@ read_constraints
 
 clock_report tree
 timing_summary tree
+
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+# A clock gate's enable is a data path, so setup repair may resize or re-flavour
+# the gate, which moves every register below it after the tree was balanced:
+# on the landing run of commit 2b33eee, repair after the tree made the stash
+# entry 3 gate an SLVT cell, and its registers became the block's earliest
+# sinks: 369 ps on the placement estimate after repair, where balancing had
+# left none before 405.9 ps, and 376.3 ps on the final block.
+# The gates keep their cells from here on; the flag stays in the database for
+# the later stages' repairs.
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr gates
+  }
+}
+puts "cts  $gates clock gates kept from repair"
 
 # ------------------------------------------------------------------------------
 # Setup and hold repair

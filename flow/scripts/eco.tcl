@@ -4,8 +4,17 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# The stage runs in rounds, each in a session of its own (the Makefile's
+# ECO_ROUNDS): round 1 starts from the routed block and each later round from
+# the one before. The last round repairs hold with a wider margin (below).
+set round  $::env(IVY_ECO_ROUND)
+set rounds $::env(IVY_ECO_ROUNDS)
+set eco_input  [expr {$round == 1 ? "route" : "eco_[expr {$round - 1}]"}]
+set eco_output [expr {$round == $rounds ? "eco" : "eco_$round"}]
+puts "eco  round $round of $rounds, from $eco_input to $eco_output"
+
 set ::clock_tree_built 1
-load_stage route 1
+load_stage $eco_input 1
 
 set block   [ord::get_db_block]
 set reports $build/reports
@@ -103,13 +112,13 @@ proc unguided_nets {} {
 proc route_changes {} {
   global block build reports
   puts "eco  [llength [changed_nets]] nets changed"
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  global_route -end_incremental -congestion_report_file $reports/eco_${::round}_congestion.rpt
   set unguided [unguided_nets]
   if {$unguided > 0} { error "eco: $unguided nets without guides after incremental global routing" }
   global_connect
   detailed_route \
-    -output_drc  $reports/eco_drc.rpt \
-    -output_maze $build/logs/eco_maze.log \
+    -output_drc  $reports/eco_${::round}_drc.rpt \
+    -output_maze $build/logs/eco_${::round}_maze.log \
     -verbose 1
 }
 
@@ -172,8 +181,9 @@ proc calibrate_estimate {spef} {
     [llength $names] $estimated $extracted $ratio]
 }
 
-extract_to $build/eco_before.spef
-calibrate_estimate $build/eco_before.spef
+set before_spef $build/eco_${round}_before.spef
+extract_to $before_spef
+calibrate_estimate $before_spef
 
 # Detailed routing follows the guides with every wire taken off, so the wires
 # go before global routing starts, and the guides that the block was routed
@@ -195,7 +205,7 @@ estimate_parasitics -global_routing
 
 # Placement is made the estimate for changed nets before the extraction is read.
 estimate_parasitics -placement
-read_extracted_spef $build/eco_before.spef
+read_extracted_spef $before_spef
 timing_summary routed
 take_snapshot
 global_route -start_incremental
@@ -204,19 +214,17 @@ global_route -start_incremental
 # Clock-pin slew
 # ------------------------------------------------------------------------------
 # Every leaf buffer whose sinks still see more than 55 ps at SS once extracted
-# becomes a BUFx24.
-set strong_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set slew_fixed [dict create]
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[get_property $pin slew_max_rise] <= 55.0} continue
-  set leaf [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
-  if {[dict exists $slew_fixed $leaf]} continue
-  dict set slew_fixed $leaf 1
-  if {[string match BUFx12* [[$leaf getMaster] getName]]} {
-    $leaf swapMaster $strong_buffer
-    puts "eco  [$leaf getName] made a BUFx24"
-  }
-}
+# becomes a BUFx24, and a BUFx24 leaf still over it hands half of its sinks to
+# a second BUFx24 (clock_balance.tcl). Only the swap was made here before:
+# the landing run of commit 2b33eee kept seven stash register clock pins at
+# 65.6 ps at TT in sign-off, all below BUFx24 leaves with 20 and 21 sinks
+# (68 ps at SS on the flow's extraction).
+set clock_stage      eco_$round
+set clock_parasitics {}
+set clock_edit_begin {}
+set clock_edit_end   {}
+source $scripts/clock_balance.tcl
+strengthen_leaves 55.0
 
 # ------------------------------------------------------------------------------
 # Port buffers
@@ -254,17 +262,19 @@ legalize
 # the port nets lost theirs to the new buffers and are estimated once
 # repair changes them.
 estimate_parasitics -placement
-read_extracted_spef $build/eco_before.spef
+read_extracted_spef $before_spef
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 # Hold at FF read up to 29 ps worse on extraction than on global-route
 # parasitics, so the repair runs on the extracted wires, with the nets that
-# it changes estimated from placement (calibrated above). There is one
-# round: a second one on the release block (run ecox5) gained 4 ps of setup
-# and lost 1 ps of hold, for another detailed route.
-repair 5
+# it changes estimated from placement (calibrated above). After one round
+# with a 5 ps hold margin, the landing run of commit 2b33eee read -11.9 ps of
+# hold at FF on extraction; a second round with the same margin (run e4)
+# left -0.2 ps, so rerouting still moved hold by about 5 ps. The last round
+# therefore repairs hold with a 10 ps margin.
+repair [expr {$round == $rounds ? 10 : 5}]
 timing_summary repaired
 route_changes
 
@@ -273,7 +283,7 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} continue
   if {[$net getWire] eq "NULL"} { incr unrouted }
 }
-save_stage eco
+save_stage $eco_output
 
 if {$unrouted > 0} { error "eco: $unrouted signal nets without wires" }
 check_supplies
@@ -281,7 +291,7 @@ check_supplies
 # ------------------------------------------------------------------------------
 # Timing after the change
 # ------------------------------------------------------------------------------
-read_extracted $build/eco_after.spef
+read_extracted $build/eco_${round}_after.spef
 timing_summary eco
 puts [format "eco  extracted: %d slew and %d load violations" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
