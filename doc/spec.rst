@@ -792,15 +792,29 @@ The tree is built in the following order.
    clock pin. The pins face the north and south edges, so that site lies 10
    to 50 um away along the macro. The buffer is fed from one level above the
    nearest ungated leaf.
-3. Every leaf whose sinks see more than 40 ps of slew at SS on estimated
+3. No clock wire reaches a load more than 80 um from its driver. The loads
+   of a net that lie farther are grouped, and each group is fed through a
+   chain of BUFx12f repeaters, each on the free site at most 80 um from the
+   one before that brings the chain at least 40 um closer to the group, so
+   that a chain goes round the SRAM columns, where no cell can stand. Where
+   the SRAMs wall a group in, the last repeater stands at the group and its
+   one wire crosses the SRAMs on M5 and above. The placement estimate times
+   a long clock wire as a short straight run: before this step, eleven nets
+   reached 100 to 196 um, and their far sinks came out up to 65 ps later
+   routed than estimated.
+4. Every leaf whose sinks see more than 40 ps of slew at SS on estimated
    wires becomes a BUFx24, and a BUFx24 leaf still over 40 ps hands the half
    of its sinks farthest from it to a second BUFx24. Routed wires add about
    a third to the estimate, which keeps the leaves under 60 ps at TT.
-4. Subtrees whose sinks all arrive late are fed from one level up, and then,
-   in up to eight rounds, every subtree whose sinks all arrive more than
-   40 ps before the latest sink gets a delay buffer at its input.
-5. After routing, the ECO stage makes a BUFx24 of any leaf still above 55 ps
-   at SS on extracted wires.
+5. Subtrees whose sinks all arrive late are fed from one level up, where
+   that level's driver lies within 80 um, and then, in up to eight rounds,
+   every subtree whose sinks all arrive more than 40 ps before the latest
+   sink gets a delay buffer at its input.
+6. The clock gates keep their cells from here on (dont-touch), since setup
+   repair on an enable path would otherwise resize or re-flavour the gate
+   and move its registers after balancing.
+7. After routing, the ECO stage makes a BUFx24 of any leaf still above 55 ps
+   at SS on extracted wires, and splits a BUFx24 leaf that is still over.
 
 Scan uses eight ``clk_core`` chains and one ``clk_reg`` chain, stitched by
 location after placement. Chain k runs from ``scan_in[k]`` to

@@ -44,3 +44,7 @@ route_rtl7_land3,route,-75.7,-14965.7,-18.4,0,0,,closure_3.rst
 eco_rtl7_land3,eco,-47.5,-651.2,-11.9,,0,,closure_3.rst
 x1,cts,2.1,0.0,-49.2,,,,closure_3.rst
 x1,groute,-88.3,-25680.1,-58.3,,,,closure_3.rst
+x2,cts,30.5,0.0,1.6,,,,closure_4.rst
+x2,groute,-24.8,-523.6,-35.3,0,,,closure_4.rst
+x2,route,-52.5,-4124.6,-35.6,0,0,,closure_4.rst
+e5,eco,-50.2,-150.4,-1.4,,0,,closure_4.rst

@@ -1,0 +1,166 @@
+Closure, fourth round: long clock wires, clock gates and two ECO rounds
+======================================================================
+
+Sections 1 to 3 were read or run on the third round's landing run
+(``runs/closure_3.rst``, section 7; commit 2b33eee, frozen outline) and
+decided commit c5375cf. Each run had a build folder of its own, 6 threads
+pinned to cores of its own (``x2`` on cores 0 to 5, ``e5`` on cores 6 to
+11) and address-space randomization off; the diagnostics ran on cores 12
+to 14. The landing run of this round is recorded in section 4.
+
+1. Causes read from the landing run of commit 2b33eee
+------------------------------------------------------
+
+Three diagnostics ran on the landing run's databases (``runs/closure_3.rst``,
+section 7), each on its own cores beside the runs below.
+
+**Arrivals, estimate against extraction.** Each ``clk_core`` sink's late
+arrival at SS was read on the tree stage's database with placement
+estimates (clock wires on M5) and on the final block with the flow's
+extraction. Over the 8,729 sinks the final block is 14.3 ps later on
+average. The sinks that moved most are all at the west end: the registers
+below leaves 0 to 17 (register block, walker counters, x 3 to 33 um) came
+out 55 to 65 ps later than estimated (``u_core.u_walker.cycles[18]``: 416.4
+ps estimated, 481.3 ps extracted), while no other leaf moved by more than
++25 or -16 ps. The two SRAMs that arrive last (action bank
+``u_way_t0_w1``, 492.0 ps, and the path table, 485.5 ps) sit at the same
+end.
+
+**Long clock wires.** Clock nets whose loads lie more than 45 um from their
+driver, on the tree stage's database: eleven reach 100 to 196 um. They are
+the tree builder's own level-5 nets to the west end (``clknet_5_0_0``,
+``clknet_5_24_0``, ``clknet_5_26_0``: 127 to 151 um), the SRAM buffers'
+feeds from level-2 and level-3 nets (``clknet_2_2_0`` 196 um,
+``clknet_3_6_0`` 162 um, ``clknet_3_2_0`` 143 um, ``clknet_3_3_0`` 129 um),
+and root-side nets of the builder's delay chains (117 to 157 um). On the
+extracted final block the path to the action bank ``u_way_t0_w1`` reads::
+
+     13   65.0   40.5   36.9  283.7 ^ clkbuf_3_6_0_clk_core_regs/Y (BUFx12f_ASAP7_75t_L)
+      1   28.8   37.3  183.1  466.8 ^ clkbuf_macro_10/Y (BUFx24_ASAP7_75t_L)
+                 65.2   25.2  492.0 ^ u_core.u_way_t0_w1.u_action_bank.u_ram/clk (fakeram_256x64)
+
+183 ps for one BUFx24 stage fed over 160 um of a 13-load net (its input slew
+is the data-slew miss, 340 ps), and the west-end register leaf
+``clkbuf_leaf_17`` took 139 ps behind ``clknet_5_0_0`` (139 um). The
+placement estimate had counted these wires as short straight runs.
+
+**A clock gate re-flavoured by repair.** The earliest sinks of the final
+block (376.3 ps) are the registers below the stash entry 3 clock gate. Its
+cell was ``ICGx1_ASAP7_75t_L`` on the tree stage's database and
+``ICGx1_ASAP7_75t_SL`` from the tree stage's repair on: setup repair on the
+gate's enable path gave it the faster flavour after the tree was balanced.
+With estimates, its registers arrived at 369 ps after repair, where
+balancing had left no sink before 405.9 ps.
+
+2. The tree with no long clock wire (run ``x2``)
+-----------------------------------------------
+
+Commit c5375cf changed the tree stage in three ways (the specification's
+clocking section gives the order of its steps):
+
+- each clock net's loads farther than 80 um from their driver are grouped
+  and fed through a chain of BUFx12f repeaters on free sites, each at most
+  80 um from the one before and at least 40 um closer to the group, so
+  that a chain goes round the SRAM columns; where no such site exists the
+  last repeater stands at the group and its wire crosses the SRAMs;
+- a late subtree is raised one level only onto a driver within 80 um;
+- the 38 clock gates are marked dont-touch before the tree stage's repair,
+  and the flag stays in the database for the later repairs.
+
+Run ``x2`` built the tree from the landing run's placement with the new
+scripts and ran the routing stage after it. Its tree stage fed 13 groups
+of far loads through 23 repeaters::
+
+    balance  clknet_3_5_0_clk_core_regs                2 loads 162.0 um away, through repeaters at (244.0,13.0) (340.0,3.0)
+    balance  clknet_5_0_0_clk_core_regs                4 loads 134.0 um away, through repeaters at (57.0,72.0) (12.0,62.0)
+    balance  clknet_5_27_0_clk_core_regs               2 loads 192.0 um away, through repeaters at (85.0,88.0) (52.0,46.0) (20.0,3.0)
+    balance  delaynet_3_clk_core                       1 loads 156.0 um away, through repeaters at (14.0,41.0)
+    balance  13 groups of far clock loads fed through 23 repeaters, limit 80 um
+
+(``delaynet_3`` is walled in: its one repeater stands at the load, 156 um
+away across the key-bank column; the SRAM buffers of ``clknet_3_5_0`` are
+reached from 244 um with one wire over the east key banks.) The figures against the landing run of
+2b33eee, from the same placement; "extracted" is the flow's extraction of
+the routed block, read by a diagnostic script:
+
+======================================  ==========================  ==========================
+Point                                   Landing run of 2b33eee      ``x2``
+======================================  ==========================  ==========================
+tree balanced (estimate, SS)            405.9 to 452.8 ps (46.8)    440.7 to 489.6 ps (48.8)
+sinks after the tree's repair           369.0 to 451.6 ps           438.2 to 488.0 ps
+tree repaired: setup, hold at FF        +3.3 ps, -1.8 ps            +30.5 ps, +1.6 ps
+hold buffers at the tree stage          7,039                       6,902
+global route: setup, hold at FF         -143.7 ps, -107.0 ps        -96.8 ps, -26.2 ps
+global route repaired: setup (TNS)      -82.6 ps (-2,674 ps)        -24.8 ps (-524 ps)
+global route repaired: hold at FF       -23.6 ps                    -35.3 ps
+clk_core spread on global routes        137.5 ps                    94.1 ps
+routed, extracted: setup (TNS)          -75.7 ps (-14,966 ps)       -52.5 ps (-4,125 ps)
+routed, extracted: hold at FF (TNS)     -18.4 ps (-555.5 ps)        -35.6 ps (-164.1 ps)
+clk_core spread, extracted (SS)         113.4 ps (375.2 to 488.7)   82.2 ps (463.7 to 545.9)
+SRAM clock pins, extracted (SS)         389.1 to 488.7 ps           473.9 to 511.7 ps
+flow's slew violations, extracted       332                         299
+clock pins over 55 ps at SS, extracted  62                          102
+routing stage, wall time                56 min (8 threads)          77 min (6 threads)
+======================================  ==========================  ==========================
+
+The balanced insertion delay rose by about 35 ps on the estimate and 75 ps
+extracted (the repeaters, and the delay buffers that balance the other
+branches against them), and the SRAMs now arrive with the registers. The
+earliest sink after repair is no longer a gate's subtree. Extracted, the
+latest sinks are the registers below the stash entry 23 and 15 gates
+(543 to 546 ps) and the west-end leaves 12 to 17 (533 to 540 ps), the
+earliest those below the stash entry 18 gate (463.7 ps).
+
+Against the tree stage's estimate the stash gates' subtrees came out up to
+88 ps later (entry 15), the most of any sinks. On ``x2``'s routed block the
+flow's extraction gave the 1,389 clock nets 10% more wire capacitance than
+the placement estimate, but the level-0 nets below the stash gates 2.0 to
+2.4 times as much: ``clknet_0`` of the entry 15 gate, two loads within 36
+um of its driver (71 um across), extracted 29.0 fF against 12.2 fF
+estimated, and its next stage took 79.9 ps. Its routed wire, read from a
+DEF written from the routed database, is 157.7 um long (M2 19.1, M3 17.3,
+M4 28.3, M5 64.9, M6 8.6, M7 19.5 um), 2.2 times its extent, and runs partly
+on M2 and M3 although clocks are given M4 to M7 in global routing; the entry
+18 gate's net, whose registers arrive first, is 72.0 um long. Why the
+stash's clock nets detour in that region is the next cause to find.
+
+3. Two ECO rounds with leaf splitting (run ``e5``)
+-------------------------------------------------
+
+Commit c5375cf also runs the ECO stage in rounds (the Makefile's
+``ECO_ROUNDS`` = 2), each round a session of its own: round 1 starts from
+the routed block and writes ``eco_1.odb``, round 2 starts from it and
+writes ``eco.odb``. The last round repairs hold with a 10-ps margin in
+place of 5 ps, since a second round at 5 ps (run ``e4``) had still lost
+about 5 ps of hold to rerouting. A leaf still above 55 ps at SS on the
+extraction becomes a BUFx24 as before, and a BUFx24 leaf still over it
+now hands half its sinks to a second BUFx24 (the tree stage's procedure),
+since the third round's landing run kept seven stash clock pins over the
+limit below BUFx24 leaves with 20 and 21 sinks.
+
+Run ``e5`` ran both rounds with the new scripts on the landing run's routed
+block of 2b33eee (old tree). Its first try of round 2 stopped at once:
+round 1 had written its database under a net's name, because the port-buffer
+loop reuses the variable that held the output stage's name. The variables
+were renamed (``eco_input``, ``eco_output``) before commit c5375cf, the
+database was given its name by hand, and round 2 ran from it::
+
+    eco_1.log: balance  11 leaves made BUFx24, 0 leaves split, above 55.0 ps
+    eco_1.log: timing  repaired     7.3 min  setup WNS    -8.6 ps TNS      -8.6 ps ... hold WNS     6.6 ps (slow)     5.0 ps TNS      0.0 ps (fast)
+    eco_1.log: timing  eco         75.7 min  setup WNS   -47.5 ps TNS    -651.2 ps ... hold WNS     8.1 ps (slow)   -11.9 ps TNS    -16.8 ps (fast)
+    eco_2.log: balance  1 leaves made BUFx24, 8 leaves split, above 55.0 ps
+    eco_2.log: timing  repaired     5.8 min  setup WNS   -31.2 ps TNS     -31.2 ps ... hold WNS    10.5 ps (slow)    10.0 ps TNS      0.0 ps (fast)
+    eco_2.log: eco  3435 nets changed
+    eco_2.log: timing  eco         53.7 min  setup WNS   -50.2 ps TNS    -150.4 ps ... hold WNS    11.4 ps (slow)    -1.4 ps TNS     -2.8 ps (fast)
+
+Round 1 at 6 threads gave exactly the landing run's ECO figures at 8
+threads (-47.5 ps, -651.2 ps, -11.9 ps, -16.8 ps). After round 2, setup TNS
+fell from -651 to -150 ps with the worst path unchanged (the SRAM parity
+path, which this block's old tree still clocks late), hold at FF went from
+-11.9 to -1.4 ps (three stash scan inputs below a leaf split in that round),
+and the clock pins over 55 ps at SS fell from 62 on the routed block to 22
+(worst stash pin 63.4 ps, against 68 after one round). The seven data-slew
+pins of the old tree's 160-um net stay, since the ECO stage does not touch
+the tree's upper levels. Detailed routing took 14 and 10 passes, and the
+rounds 76 and 54 minutes at 6 threads.
+

@@ -14,7 +14,7 @@ The block is hardened flat as `ivy_sft` in ASAP7 on a seven-layer stack
 
 ![Routed layout](runs/landing_small.png)
 
-The picture shows the final block of this round's landing run (commit
+The picture shows the final block of the third round's landing run (commit
 2b33eee, one uninterrupted `make signoff` from a clean checkout) on the
 frozen outline: key banks in three columns on each side of the central
 logic column, action banks and the path table at the ends, descriptor pins
@@ -23,8 +23,8 @@ release 1.0's block at 2,400 pixels.
 
 ## Status
 
-The design is **not signed off**. The latest layout is the final block of
-this round's landing run (`runs/closure_3.rst`, section 7): one
+The design is **not signed off**. The latest complete layout is the final
+block of the third round's landing run (`runs/closure_3.rst`, section 7): one
 uninterrupted `make signoff RECORD=--record` from a clean checkout at
 commit **2b33eee**, the frozen outline. Its whole sign-off ended **SIGNOFF
 OPEN**: 25 checks passed, and slack, clocks and electrical are open. Setup
@@ -44,8 +44,16 @@ FAIL, with `signoff run --release` also SIGNOFF FAIL. Its figures are in
 `runs/release_1_0.rst` and in the integration notes.
 
 Each open item stands in `signoff/pending` with its figure and cause.
-Commits after 2b33eee change only the run records, the README and the
-pending list.
+
+Commit c5375cf changed the tree and ECO stages (`runs/closure_4.rst`): no
+clock wire longer than 80 um, no subtree raised across the block, clock
+gates kept from repair, and two ECO rounds with leaf splitting. From the
+same placement (run `x2`) the routed, extracted block spread `clk_core`
+over 82.2 ps against 113.4 ps and missed setup by 52.5 ps against
+75.7 ps before the ECO stage; two ECO rounds on the old tree's block (run
+`e5`) took hold at FF from -11.9 to -1.4 ps. No complete landing run of
+c5375cf is recorded in this commit, so the table below still gives the
+figures of 2b33eee.
 
 The RTL changed once after the freeze at 5907cc5: commit 8100e15 gives the
 stash's retry read a registered one-hot select, because the sign-off of run
@@ -92,30 +100,31 @@ The known weaknesses are these:
   the 1,500 that a slice should own. The specification's capacity section
   derives the limit with a fill model (`make -C model fill_limit`) and lists
   what would lift it; 1,500 flows lies at the threshold of the geometry.
-- The ECO stage extracts the routed block, takes every wire off, repairs
-  on the extraction in one round with the nets it changes estimated from
-  placement (the estimate's capacitance calibrated on the block's
-  extraction), routes the changed nets globally in incremental mode against
-  the old guides and routes the whole block in detail along the guides.
-  Routing only the changed nets in detail was tried and failed (track
-  assignment took up every net, and DRT-1231 on a routed block), so every
-  net is routed again. A second round on another block took hold at FF
-  from -11.7 to -0.2 ps but did not change the worst setup path (run `e4`,
-  `runs/closure_3.rst`, section 5); the landing run has one round.
+- The ECO stage runs two rounds, each in a session of its own. A round
+  extracts the routed block, takes every wire off, repairs on the
+  extraction with the nets it changes estimated from placement (the
+  estimate's capacitance calibrated on the block's extraction), routes the
+  changed nets globally in incremental mode against the old guides and
+  routes the whole block in detail along the guides; the last round
+  repairs hold with a 10-ps margin. Routing only the changed nets in
+  detail was tried and failed (track assignment took up every net, and
+  DRT-1231 on a routed block), so every net is routed again in each round,
+  and rerouting still moves hold by up to about 11 ps (run `e5`,
+  `runs/closure_4.rst`, section 3).
 - The worst setup paths start at SRAM outputs (240 ps clock to output in
-  the typical-only model) and run through the select stage's parity tree.
-  On the landing run's worst path the SRAM's clock arrives at 425.8 ps
-  (late) and the capturing register's at 358.9 ps (early, derated), 29 ps
-  of which common-path pessimism removal gives back. The SRAM clock pins
-  face the die edges, so their buffers stand 6 to 52 um from the pins,
-  and they are fed over up to 197 um of wire, whose slew is the data-slew
-  miss (`runs/closure_3.rst`, section 7).
-- The clk_core skew is 115.7 ps at SS on the landing run's final block; the
-  SRAMs arrive from 389.7 to 492.0 ps and the registers from 376.3 ps. The
-  tree stage balances on placement estimates, and the routed arrivals of
-  whole subtrees move by tens of picoseconds, in a direction that changed
-  with the placement. Balancing on global routes, trimming the routed tree
-  on extraction and an offset for the gated subtrees were tried and missed
+  the typical-only model) and run through the select stage's parity tree,
+  or start at the write buffer's action word and end at the action banks
+  and the relocation stage. The SRAM clock pins face the die edges, so
+  their buffers stand 6 to 52 um from the pins.
+- The clk_core tree is balanced on placement estimates. No clock wire now
+  reaches a load more than 80 um from its driver (the long wires had made
+  the west end and two SRAMs up to 65 ps later than estimated), and the
+  clock gates keep their cells through repair (`runs/closure_4.rst`,
+  sections 1 and 2). The clock nets below the stash's gates still route
+  up to 2.2 times their extent, partly on M2 and M3, and their registers
+  arrive up to 88 ps later than estimated; the cause is not yet found.
+  Balancing on global routes, trimming the routed tree on extraction and an
+  offset for the gated subtrees were tried before and missed
   (`runs/closure_1.rst`, `runs/closure_2.rst`).
 - The scan-enable distribution is not a planned tree; its slew is left to
   repair, and the `scan_in[6]` hold path has no delay planned at the chain
@@ -204,7 +213,7 @@ commit 268e002 (14 minutes on eight cores), building the frozen outline
 through placement (die 361.263 x 120.421 um, starting utilization 45.47%).
 The project's CI passed again at commit 577efb5 (652 s), and `.ci/run`
 passed in a fresh clone with an empty HOME at commit d0edbcd (13 minutes on
-eight cores).
+eight cores) and at commit c5375cf (891 s on seven cores).
 `make function` (bench, coverage, mutants) passed at commit aa65ed5, and
 the landing run's sign-off passed the bench, coverage and mutants again at
 2b33eee.
