@@ -53,6 +53,8 @@ ROUTE_SCRIPTS := $(addprefix $(FLOW)/scripts/,settings.tcl timing.tcl route.tcl)
 ECO_SCRIPTS   := $(addprefix $(FLOW)/scripts/,settings.tcl timing.tcl clock_balance.tcl eco.tcl)
 # Repair rounds on extracted parasitics, each a session of its own
 ECO_ROUNDS    := 2
+# Resume at a later round from eco_<round - 1>.odb (part of the stage's hash)
+ECO_FIRST_ROUND ?= 1
 FINAL_SCRIPTS := $(addprefix $(FLOW)/scripts/,settings.tcl timing.tcl final.tcl)
 VIEWS_SCRIPTS := $(addprefix $(FLOW)/scripts/,settings.tcl views.tcl)
 VIEWS         ?= $(ROOT)/build/views
@@ -64,7 +66,7 @@ FLOORPLAN_HASH := $(call hash,$(FLOORPLAN_SCRIPTS) $(SDC),$(SYNTH_HASH) $(OPENRO
 PLACE_HASH     := $(call hash,$(PLACE_SCRIPTS) $(SDC),$(FLOORPLAN_HASH))
 CTS_HASH       := $(call hash,$(CTS_SCRIPTS) $(SDC),$(PLACE_HASH))
 ROUTE_HASH     := $(call hash,$(ROUTE_SCRIPTS) $(SDC),$(CTS_HASH))
-ECO_HASH       := $(call hash,$(ECO_SCRIPTS) $(SDC),$(ROUTE_HASH) $(ECO_ROUNDS))
+ECO_HASH       := $(call hash,$(ECO_SCRIPTS) $(SDC),$(ROUTE_HASH) $(ECO_ROUNDS) $(ECO_FIRST_ROUND))
 FINAL_HASH     := $(call hash,$(FINAL_SCRIPTS) $(SDC),$(ECO_HASH))
 VIEWS_HASH     := $(call hash,$(VIEWS_SCRIPTS) $(SDC) $(SHIFT_SDC),$(FINAL_HASH))
 
@@ -160,7 +162,7 @@ $(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/cts.$(CTS_HASH)
 # ------------------------------------------------------------------------------
 $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
 	rm -f $(STAMPS)/eco.* $(STAMPS)/final.*
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	for round in $$(seq $(ECO_FIRST_ROUND) $(ECO_ROUNDS)); do \
 	  IVY_ECO_ROUND=$$round IVY_ECO_ROUNDS=$(ECO_ROUNDS) $(STAGE_ENV) $(OPENROAD) $(FLOW)/scripts/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_$$round.log; \
 	done
 	echo $(ECO_HASH) > $@

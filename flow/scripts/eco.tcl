@@ -7,6 +7,8 @@ source [file join [file dirname [info script]] settings.tcl]
 # The stage runs in rounds, each in a session of its own (the Makefile's
 # ECO_ROUNDS): round 1 starts from the routed block and each later round from
 # the one before. The last round repairs hold with a wider margin (below).
+# ECO_FIRST_ROUND in the Makefile resumes at a later round from the database
+# that the round before it wrote.
 set round  $::env(IVY_ECO_ROUND)
 set rounds $::env(IVY_ECO_ROUNDS)
 set eco_input  [expr {$round == 1 ? "route" : "eco_[expr {$round - 1}]"}]
@@ -122,12 +124,30 @@ proc route_changes {} {
     -verbose 1
 }
 
+# The clock gates carry dont-touch from the tree stage on, so that setup
+# repair keeps their cells. Buffers into them must still be possible: with
+# the flag set, round 2 of the landing run of commit c5375cf stopped on
+# RSZ-3006, unable to put a buffer before a gate's SE pin on the scan-enable
+# net in repair_design, and hold repair places its delay buffers before load
+# pins too. The
+# flag is therefore set for setup repair alone, and kept in the database.
+proc clock_gates_kept {kept} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { $inst setDoNotTouch $kept }
+  }
+}
+
 proc repair {hold_margin} {
+  clock_gates_kept 0
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports test_mode]
+  clock_gates_kept 1
   repair_timing -setup -setup_margin 5 -repair_tns 100
+  clock_gates_kept 0
   repair_timing -hold -hold_margin $hold_margin
+  clock_gates_kept 1
   legalize
 }
 
