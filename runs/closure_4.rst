@@ -164,3 +164,143 @@ pins of the old tree's 160-um net stay, since the ECO stage does not touch
 the tree's upper levels. Detailed routing took 14 and 10 passes, and the
 rounds 76 and 54 minutes at 6 threads.
 
+Run ``e6`` started the same two rounds at 6 threads (cores 8 to 13) on
+``x2``'s routed block, which the landing run's routing stage reproduced
+exactly (section 4). Its round 1 gave the landing run's round-1 figures to
+the tenth of a picosecond, and it was stopped in round 2 to leave the
+machine to the landing run. On its round-1 block (read by the diagnostic
+script) ``clk_core`` spread over 80.3 ps (461.7 to 541.9 ps), and the
+worst setup endpoint (-57.8 ps, ``s5_side_flags[12]``) lay behind a
+26-load net whose rerouted wire gave one load 172.7 ps.
+
+4. Landing run
+--------------
+
+The landing run began as one ``make signoff RECORD=--record`` from a clean
+checkout at commit c5375cf, with ``build/`` a new empty folder, at 8
+threads pinned to cores 0 to 7. Its stage runs are named ``*_rtl7_land4``
+in ``runs/runs.csv``. It did not run uninterrupted to the end:
+
+- Synthesis, floorplan, placement, tree and routing reproduced run ``x2``
+  exactly (every timing line equal), so ``x2``'s figures in section 2 are
+  this run's as well.
+- ECO round 1 ended at 18:15 (41 minutes); round 2 stopped at its start
+  (18:20) on RSZ-3006: ``repair_design`` could not put a buffer before the
+  SE pin of a clock gate, which the tree stage had made dont-touch::
+
+      [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_core.u_issue.u_clock_gate.u_icg/SE' is dont_touch. Cannot insert a buffer.
+      [ERROR RSZ-3006] Failed to insert buffer before loads for net net11040
+
+- ``make signoff``'s sign-off step then asked for the final block again,
+  which started the ECO stage over from round 1; that second pass was
+  stopped by hand at 18:56.
+- Commit 74f16ef lifts the flag for ``repair_design`` and hold repair and
+  keeps it for setup repair alone, and adds ``ECO_FIRST_ROUND``, which
+  starts the stage at a later round from the database that the round
+  before wrote (it is part of the stage's hash). The clone was advanced to
+  74f16ef and ``ECO_FIRST_ROUND=2 make signoff RECORD=--record`` run in it
+  from 18:57: ECO round 2 from round 1's database of 18:15, then the final
+  stage, the whole sign-off, the own checks and the views. Round 1 itself
+  had run with the flag set throughout.
+
+The final block is therefore not the result of one uninterrupted ``make
+signoff`` from a clean checkout: its stages up to ECO round 1 are from the
+clean checkout at c5375cf, and the rest from the same clone at 74f16ef.
+
+==================  ===========  ==============================================
+Stage               Finished     Notes
+==================  ===========  ==============================================
+start               15:58
+synthesis           15:59
+floorplan           15:59        die 361.263 x 120.421 um, the frozen outline
+placement           16:10
+tree                16:22        balanced 440.7 to 489.6 ps on estimates;
+                                 setup +30.5 ps, hold +1.6 ps at FF
+global route        17:00        setup -24.8 ps, hold -35.3 ps at FF after
+                                 repair, no overflow
+detailed route      17:35        no router violation, every net with wires
+ECO round 1         18:15        41 minutes
+ECO round 2         18:20        stopped on RSZ-3006 (above)
+resumed at 74f16ef  18:57
+ECO round 2        19:38        41 minutes, 13 detailed-routing passes
+final, GDS          19:42
+==================  ===========  ==============================================
+
+The ECO stage's lines (round 1 from the first pass's log, round 2 from the
+resumed run)::
+
+    eco  round 1 of 2, from route to eco_1
+    timing  routed       2.3 min  setup WNS   -52.5 ps TNS   -4124.6 ps ... hold WNS   -23.7 ps (slow)   -35.6 ps TNS   -164.1 ps (fast)
+    balance  16 leaves made BUFx24, 4 leaves split, above 55.0 ps
+    timing  repaired     5.4 min  setup WNS     3.0 ps TNS       0.0 ps ... hold WNS    11.7 ps (slow)     5.0 ps TNS      0.0 ps (fast)
+    eco  1900 nets changed
+    timing  eco         40.9 min  setup WNS   -57.8 ps TNS    -301.7 ps ... hold WNS     7.1 ps (slow)    -3.3 ps TNS     -6.4 ps (fast)
+    eco  round 2 of 2, from eco_1 to eco
+    balance  4 leaves made BUFx24, 3 leaves split, above 55.0 ps
+    timing  repaired     5.7 min  setup WNS     2.9 ps TNS       0.0 ps ... hold WNS    18.1 ps (slow)    10.0 ps TNS      0.0 ps (fast)
+    eco  3038 nets changed
+    timing  eco         41.2 min  setup WNS   -31.8 ps TNS    -450.8 ps ... hold WNS    15.9 ps (slow)    -5.4 ps TNS     -5.4 ps (fast)
+    eco  extracted: 3 slew and 0 load violations
+
+Read by the diagnostic script on the ECO stage's extraction, ``clk_core``
+spreads over 80.4 ps at SS (registers 461.0 to 541.5 ps, SRAMs 469.1 to
+505.6 ps), 14 clock pins stay above 55 ps at SS (the two key-bank SRAM
+pins whose buffers stand 41 and 52 um away, 92.0 and 73.7 ps, and stash
+registers up to 57.7 ps), and the worst setup endpoints are
+``u_issue.s3_op[154]`` (-31.8 ps), relocation entries (-26.0 ps) and
+``s5_side_flags[12]`` (-24.4 ps); hold misses at FF on one stash scan
+input (-5.4 ps).
+
+The whole sign-off of the final block (``make signoff``'s step, with
+``--record``), with the pending rows' texts cut::
+
+    FAIL  clocks       16 of 17 items passed
+            fail pending/*: nothing fails under the pending row ivy_sft:clocks: remove the row
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 3 pins over; worst place8965/A 0.4268 ns (at most 0.32), _44595_/B2 0.4205 ns (at most 0.32)
+            fail slew/func/TT: 2 pins over; worst place8965/A 0.4097 ns (at most 0.32), _44595_/B2 0.4033 ns (at most 0.32)
+            fail slew/func/FF: 2 pins over; worst place8965/A 0.4028 ns (at most 0.32), _44595_/B2 0.3962 ns (at most 0.32)
+    OPEN  slack        36 of 39 items passed
+            fail setup/func/SS: -0.031785 ns (at least 0), u_core.u_walker.retry_select[13]$_SDFF_PP0_/QN to u_core.u_issue.s3_op[154]$_DFF_P_/D; 34 of 18955 endpoints miss, by 0.4508 ns in all
+            fail hold/func/FF: -0.005432 ns (at least 0), u_core.u_stash.entry[3262]$_DFF_P_/QN to u_core.u_stash.entry[2352]$_DFF_P_/SI; 1 of 18953 endpoints miss, by 0.005432 ns in all
+    SIGNOFF FAIL ivy_sft (not signed off): 25 passed; failed: clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+(mode ``shift`` repeats the slew and FF hold lines). The clock-pin slew at
+TT now passes on every pin, so the pending row ``ivy_sft:clocks`` covered
+nothing and sign-off failed the class on the stale row; the row is removed
+in the commit that records this run. DRC, LVS, routing, the power grid, IR
+drop (2.10%, 14.7 mV), power (111.2 mW), placement, macros, equivalence,
+crossings, the constraint checks, gate simulation, bench, coverage,
+mutants and the die-area goal passed; the port-register skew passes at
+19.6 ps, and sign-off's own clock-skew figure reads 75.6 ps.
+
+==============================  ==========================  ==========================
+Class                           Third round's landing       This landing run
+==============================  ==========================  ==========================
+Setup at SS                     -47.5 ps, 82 endpoints      -31.8 ps, 34 endpoints
+Setup TNS at SS                 -651 ps                     -451 ps
+Hold at FF                      -11.9 ps, 4 endpoints       -5.4 ps, 1 endpoint
+Clock-pin slew at TT            65.6 ps, 7 pins             passes
+Data slew at SS                 340 ps, 7 pins (clock)      427 ps, 3 pins (signal)
+Port-register skew at SS        23.6 ps                     19.6 ps
+IR drop, power                  2.10%, 111.0 mW             2.10%, 111.2 mW
+==============================  ==========================  ==========================
+
+The own checks on the final block (``make final-checks``): four-state
+simulation, scan shift (9 chains), SLVT share (8.71% final), power share
+(M6 16.95%, M7 26.36%) and GDS layers (871,818 shapes on 39 layers, none
+above M7) pass, and the floorplan check passes; the ``clk_core`` skew fails
+at SS by 0.4 ps::
+
+    clock_skew  slow min  461.0 ps  max  541.5 ps  skew   80.4 ps  sinks 8729 of 8729  FAIL, limit 80 ps
+    clock_skew  fast min  280.4 ps  max  351.0 ps  skew   70.6 ps  sinks 8729 of 8729  PASS, limit 80 ps
+    clock_skew  slow latest    541.5 ps  ( 149.84,   97.88) um  clknet_4_7_0_u_core.u_stash.g_entry[23].gated_clk u_core.u_stash.entry[4310]$_DFF_P_/CLK
+
+Against the third round's landing run the skew fell from 115.7 to 80.4 ps
+at SS and from 116.3 to 70.6 ps at FF. The latest sinks are the registers
+below the stash entry 23 and 15 gates (section 2), the earliest at SS
+those below the stash entry 18 gate.
+
+``make views`` was still running when this record was written, so the
+views of this block were not read back here; ``signoff run --release`` was
+not run, and release 1.0 stays the last release.

@@ -48,3 +48,6 @@ x2,cts,30.5,0.0,1.6,,,,closure_4.rst
 x2,groute,-24.8,-523.6,-35.3,0,,,closure_4.rst
 x2,route,-52.5,-4124.6,-35.6,0,0,,closure_4.rst
 e5,eco,-50.2,-150.4,-1.4,,0,,closure_4.rst
+groute_rtl7_land4,groute,-24.8,-523.6,-35.3,0,,,closure_4.rst
+route_rtl7_land4,route,-52.5,-4124.6,-35.6,0,0,,closure_4.rst
+eco_rtl7_land4,eco,-31.8,-450.8,-5.4,,0,,closure_4.rst

@@ -14,28 +14,32 @@ The block is hardened flat as `ivy_sft` in ASAP7 on a seven-layer stack
 
 ![Routed layout](runs/landing_small.png)
 
-The picture shows the final block of the third round's landing run (commit
-2b33eee, one uninterrupted `make signoff` from a clean checkout) on the
-frozen outline: key banks in three columns on each side of the central
-logic column, action banks and the path table at the ends, descriptor pins
-on the north edge and decision pins on the south edge. `runs/routed.png` is
-release 1.0's block at 2,400 pixels.
+The picture shows the final block of this round's landing run (stages up
+to the first ECO round from a clean checkout at commit c5375cf, the rest
+resumed at 74f16ef) on the frozen outline: key banks in three columns on
+each side of the central logic column, action banks and the path table at
+the ends, descriptor pins on the north edge and decision pins on the south
+edge. `runs/routed.png` is release 1.0's block at 2,400 pixels.
 
 ## Status
 
-The design is **not signed off**. The latest complete layout is the final
-block of the third round's landing run (`runs/closure_3.rst`, section 7): one
-uninterrupted `make signoff RECORD=--record` from a clean checkout at
-commit **2b33eee**, the frozen outline. Its whole sign-off ended **SIGNOFF
-OPEN**: 25 checks passed, and slack, clocks and electrical are open. Setup
-misses by 47.5 ps at SS (82 endpoints, SRAM outputs through the select
-stage's parity tree), hold by 11.9 ps at FF (4 endpoints), clock-pin slew
-at TT reaches 65.6 ps on 7 pins, and seven clock buffer inputs on one
-160-um tree net (two of them SRAM clock buffers) reach 340 ps of slew. DRC, LVS, routing, the power grid, IR drop, placement, macros,
+The design is **not signed off**. The latest layout is the final block of
+this round's landing run (`runs/closure_4.rst`, section 4). It is not one
+uninterrupted `make signoff`: synthesis to the first ECO round ran from a
+clean checkout at commit **c5375cf**; the second ECO round stopped there on
+RSZ-3006 (a dont-touch clock gate), and commit **74f16ef** fixed that and
+resumed the run in the same clone at the second round (`ECO_FIRST_ROUND=2
+make signoff RECORD=--record`). Its whole sign-off ended **SIGNOFF FAIL**:
+25 checks passed; clocks failed only because the pending row
+`ivy_sft:clocks` had nothing left to cover (the clock-pin slew now passes,
+and the row is removed at this commit); slack and electrical are open.
+Setup misses by 31.8 ps at SS (34 endpoints, TNS -450.8 ps), hold by 5.4 ps
+at FF (one stash scan input), and three signal pins reach 427 ps of slew.
+DRC, LVS, routing, the power grid, IR drop (2.10%), placement, macros,
 equivalence, crossings, the constraint checks, gate simulation, power,
 bench, coverage, mutants and the die area goal passed, and the
-port-register skew passes (23.6 ps). Of the own checks, only the
-`clk_core` skew fails (115.7 ps at SS, 116.3 ps at FF, against 80 ps).
+port-register skew passes (19.6 ps). Of the own checks, only the
+`clk_core` skew fails, by 0.4 ps at SS (80.4 ps; 70.6 ps at FF passes).
 `signoff run --release` was not run on this block.
 
 Release 1.0 (commit **48224de**, `runs/release_1_0.rst`) is still the last
@@ -47,13 +51,11 @@ Each open item stands in `signoff/pending` with its figure and cause.
 
 Commit c5375cf changed the tree and ECO stages (`runs/closure_4.rst`): no
 clock wire longer than 80 um, no subtree raised across the block, clock
-gates kept from repair, and two ECO rounds with leaf splitting. From the
-same placement (run `x2`) the routed, extracted block spread `clk_core`
-over 82.2 ps against 113.4 ps and missed setup by 52.5 ps against
-75.7 ps before the ECO stage; two ECO rounds on the old tree's block (run
-`e5`) took hold at FF from -11.9 to -1.4 ps. No complete landing run of
-c5375cf is recorded in this commit, so the table below still gives the
-figures of 2b33eee.
+gates kept from setup repair, and two ECO rounds with leaf splitting.
+Against the third round's landing run (commit 2b33eee, `runs/closure_3.rst`,
+section 7), sign-off's setup TNS went from -651 to -451 ps, hold at FF
+from -11.9 ps on 4 endpoints to -5.4 ps on one, the clock-pin slew from
+65.6 ps on 7 pins to a pass, and the data-slew pins from 7 to 3.
 
 The RTL changed once after the freeze at 5907cc5: commit 8100e15 gives the
 stash's retry read a registered one-hot select, because the sign-off of run
@@ -71,27 +73,28 @@ the SRAMs are estimates.
 | Sustained throughput | >= 0.85 descriptors per cycle | 0.921; 0.851 across an epoch change | bench `+test=workload`, `+test=epoch_long`, landing run |
 | Latency without contention | <= 10 cycles | 7 cycles | bench `+test=directed` |
 | Placed instances | about 47,000 | 46,402 at placement | `place_rtl6_stash24_m7` |
-| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.1 GHz (909 ps) | **WNS -47.5 ps, 82 endpoints (SRAM outputs through the parity tree): not met** | sign-off, landing run |
-| Hold, 8 ps | >= 0 | met at SS and TT; **-11.9 ps at FF (4 endpoints, a scan path into a counter): not met** | sign-off, landing run |
+| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.1 GHz (909 ps) | **WNS -31.8 ps, 34 endpoints, TNS -450.8 ps (walker retry select to the issue stage, write buffer to the relocation stage): not met** | sign-off, landing run |
+| Hold, 8 ps | >= 0 | met at SS and TT; **-5.4 ps at FF (one stash scan input): not met** | sign-off, landing run |
 | clk_reg | 200 MHz, asynchronous | met | sign-off, landing run |
 | Scan shift mode | 100 MHz, resets held released | setup met; **hold as in mode func: not met** | sign-off, landing run |
 | Port budgets | 410 ps in, 360 ps out, 2.5 ns register port | in the SDC, accepted by sign-off | sign-off, landing run |
-| Port-register skew | within 5% of the period of the mean | 23.6 ps against 45.5 ps | sign-off, landing run |
+| Port-register skew | within 5% of the period of the mean | 19.6 ps against 45.5 ps | sign-off, landing run |
 | Outline | 361.263 x 120.421 um (43,504 um2) | met | sign-off goal, landing run |
 | Pin sides | north, south, west as specified | pass | `check_floorplan`, landing run |
-| Layers | M1 to M7 only | no GDS shape above M7 (863,502 shapes on 39 layers) | `make gds-layers`, landing run |
+| Layers | M1 to M7 only | no GDS shape above M7 (871,818 shapes on 39 layers) | `make gds-layers`, landing run |
 | Power share of M6 and M7 tracks | <= 30% | 16.95% and 26.36% | `make power-share`, landing run |
-| Power | (recorded) | 111.0 mW at the workload, TT | sign-off, landing run |
+| Power | (recorded) | 111.2 mW at the workload, TT | sign-off, landing run |
 | Static IR drop | <= 3% per rail | 2.10% (14.7 mV) on the worse rail, fed at the M7 supply pins | sign-off, landing run |
-| clk_core skew | <= 80 ps | **115.7 ps at SS, 116.3 ps at FF: not met** | `scripts/clock_skew.tcl`, landing run |
-| Clock-pin slew at TT | <= 60 ps | **65.6 ps on 7 pins: not met** | sign-off, landing run |
-| Data slew | <= 320 ps | **340 ps at SS, 345 ps at FF on 7 pins (clock buffer inputs on one tree net): not met** | sign-off, landing run |
-| SLVT share | <= 32% of instances | 9.03% on the final block | `make slvt-share`, landing run |
+| clk_core skew | <= 80 ps | **80.4 ps at SS: not met**; 70.6 ps at FF | `scripts/clock_skew.tcl`, landing run |
+| Clock-pin slew at TT | <= 60 ps | met (at most 60 ps on every pin at TT) | sign-off, landing run |
+| Data slew | <= 320 ps | **427 ps at SS on 3 pins, 410 ps at TT and 403 ps at FF on 2 (signal pins): not met** | sign-off, landing run |
+| SLVT share | <= 32% of instances | 8.71% on the final block | `make slvt-share`, landing run |
 | Global-route overflow, router violations | 0 | 0 and 0 | landing run |
 | DRC, LVS | clean | pass (LVS traces metal to the cells' pins, since the kit has no LVS deck; the DRC deck ran on sign-off's sample of windows) | sign-off, landing run |
 
-"Landing run" is the run of `runs/closure_3.rst`, section 7 (commit
-2b33eee, one uninterrupted `make signoff` from a clean checkout).
+"Landing run" is the run of `runs/closure_4.rst`, section 4 (commit c5375cf
+from a clean checkout to the first ECO round, resumed at 74f16ef; not one
+uninterrupted `make signoff`).
 
 The known weaknesses are these:
 
@@ -191,10 +194,12 @@ chain, SLVT and power-grid shares, `clk_core` skew at SS and FF, no GDS shape
 above M7), writes the hand-off views and reads them back (`make
 views-check`). From a clean checkout the release run took 3 h 19 min on eight
 cores: 1 h 28 min to the routed block, 73 min for the ECO stage and 19 min
-for the whole sign-off (`runs/release_1_0.rst`). This round's landing run
+for the whole sign-off (`runs/release_1_0.rst`). The third round's landing run
 reached the routed block in 1 h 13 min, its ECO stage took 61 minutes, and
 the whole sign-off ended 2 h 39 min after the start (`runs/closure_3.rst`,
-section 7). `make signoff
+section 7). This round's landing run reached the routed block in 1 h 37 min
+and took 41 minutes for each of its two ECO rounds (`runs/closure_4.rst`,
+section 4). `make signoff
 RECORD=--record` also renews `runs/signoff.csv`, the figures that sign-off's
 record check compares (written by `signoff run`, not by hand). `make views`
 writes the views alone into `build/views/`: GDS, LEF, netlist, one SPEF and
