@@ -114,11 +114,13 @@ The known weaknesses are these:
   DRT-1231 on a routed block), so every net is routed again in each round,
   and rerouting still moves hold by up to about 11 ps (run `e5`,
   `runs/closure_4.rst`, section 3).
-- The worst setup paths start at SRAM outputs (240 ps clock to output in
-  the typical-only model) and run through the select stage's parity tree,
-  or start at the write buffer's action word and end at the action banks
-  and the relocation stage. The SRAM clock pins face the die edges, so
-  their buffers stand 6 to 52 um from the pins.
+- On the landing run's block the worst setup paths run from the walker's
+  retry select to the issue stage's operand register (-31.8 ps) and from
+  the write buffer's action word to the relocation stage; the SRAM read
+  paths through the select stage's parity tree (240 ps clock to output in
+  the typical-only model) led on earlier blocks. The SRAM clock pins face
+  the die edges, so their buffers stand 6 to 52 um from the pins, and two
+  key-bank SRAM clock pins see 74 and 92 ps of slew at SS.
 - The clk_core tree is balanced on placement estimates. No clock wire now
   reaches a load more than 80 um from its driver (the long wires had made
   the west end and two SRAMs up to 65 ps later than estimated), and the
