@@ -301,6 +301,29 @@ at SS and from 116.3 to 70.6 ps at FF. The latest sinks are the registers
 below the stash entry 23 and 15 gates (section 2), the earliest at SS
 those below the stash entry 18 gate.
 
-``make views`` was still running when this record was written, so the
-views of this block were not read back here; ``signoff run --release`` was
-not run, and release 1.0 stays the last release.
+``make views`` wrote the GDS, LEF, netlist, SPEF and Liberty at SS, TT and
+FF and the SDC of both modes from the final block, each corner in a session
+of its own, and ``make views-check`` read each back::
+
+    views_check  lef     ivy_sft: class BLOCK, 361.263 x 120.421 um
+    views_check  lib slow     leakage 2.3533 mW, mean clock-to-output 440.8 ps over 108 outputs
+    views_check  lib fast     leakage 1.7284 mW, mean clock-to-output 266.7 ps over 108 outputs
+    views_check  sta func  sign-off report -31.8 ps, views -31.8 ps, difference -0.00 ps (tolerance 1.0)
+    views_check  gds     gds_layers  PASS 871818 shapes on 39 layers, none above M7
+    views_check  PASS
+
+The resumed ``make signoff`` ended at 20:13 after 76 minutes with exit
+status 2, its summary listing the sign-off and own-check steps as failed::
+
+    failed steps: signoff own-checks
+    signoff: 4 passed, 2 failed
+
+``signoff run --release`` was not run on this block; release 1.0 stays the
+last release, and the integration notes still describe its block (the
+mean clock-to-output at SS rose from 396.4 to 440.8 ps with the tree's
+insertion delay).
+
+The routing stage's ``repair_design`` and hold repair still run with the
+clock gates dont-touch (74f16ef changed the ECO stage only, so as not to
+rebuild the routed block). They passed on this placement; on another they
+could stop on RSZ-3006 as ECO round 2 did.

@@ -131,6 +131,11 @@ The known weaknesses are these:
   Balancing on global routes, trimming the routed tree on extraction and an
   offset for the gated subtrees were tried before and missed
   (`runs/closure_1.rst`, `runs/closure_2.rst`).
+- The clock gates are dont-touch from the tree stage's repair on. The ECO
+  stage lifts the flag for `repair_design` and hold repair since 74f16ef,
+  but the routing stage's `repair_design` and hold repair still run with
+  it set; they passed on this placement and could stop on RSZ-3006 (a
+  buffer before a gate's pin) on another.
 - The scan-enable distribution is not a planned tree; its slew is left to
   repair, and the `scan_in[6]` hold path has no delay planned at the chain
   head.
