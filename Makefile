@@ -70,7 +70,7 @@ FINAL     := build/flow/final.odb
 STAGE_ENV := IVY_BUILD=$(CURDIR)/build/flow IVY_TECH=$(CURDIR)/build/tech7 \
              IVY_SDC=$(CURDIR)/flow/constraints/ivy_sft_func.sdc
 
-cts route eco final:
+cts route eco trim final:
 	$(FLOW) $@
 
 # Only SIGNOFF PASS passes, so that an open run leaves make signoff failed.

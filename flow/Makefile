@@ -55,6 +55,8 @@ ECO_SCRIPTS   := $(addprefix $(FLOW)/scripts/,settings.tcl timing.tcl clock_bala
 ECO_ROUNDS    := 2
 # Resume at a later round from eco_<round - 1>.odb (part of the stage's hash)
 ECO_FIRST_ROUND ?= 1
+# Threshold-voltage swaps on the last route's extraction
+TRIM_SCRIPTS  := $(addprefix $(FLOW)/scripts/,settings.tcl timing.tcl clock_balance.tcl trim.tcl)
 FINAL_SCRIPTS := $(addprefix $(FLOW)/scripts/,settings.tcl timing.tcl final.tcl)
 VIEWS_SCRIPTS := $(addprefix $(FLOW)/scripts/,settings.tcl views.tcl)
 VIEWS         ?= $(ROOT)/build/views
@@ -67,7 +69,8 @@ PLACE_HASH     := $(call hash,$(PLACE_SCRIPTS) $(SDC),$(FLOORPLAN_HASH))
 CTS_HASH       := $(call hash,$(CTS_SCRIPTS) $(SDC),$(PLACE_HASH))
 ROUTE_HASH     := $(call hash,$(ROUTE_SCRIPTS) $(SDC),$(CTS_HASH))
 ECO_HASH       := $(call hash,$(ECO_SCRIPTS) $(SDC),$(ROUTE_HASH) $(ECO_ROUNDS) $(ECO_FIRST_ROUND))
-FINAL_HASH     := $(call hash,$(FINAL_SCRIPTS) $(SDC),$(ECO_HASH))
+TRIM_HASH      := $(call hash,$(TRIM_SCRIPTS) $(SDC),$(ECO_HASH))
+FINAL_HASH     := $(call hash,$(FINAL_SCRIPTS) $(SDC),$(TRIM_HASH))
 VIEWS_HASH     := $(call hash,$(VIEWS_SCRIPTS) $(SDC) $(SHIFT_SDC),$(FINAL_HASH))
 
 # A stamp without its output is stale.
@@ -79,12 +82,13 @@ $(call forget,$(STAMPS)/place,$(BUILD)/place.odb)
 $(call forget,$(STAMPS)/cts,$(BUILD)/cts.odb)
 $(call forget,$(STAMPS)/route,$(BUILD)/route.odb)
 $(call forget,$(STAMPS)/eco,$(BUILD)/eco.odb)
+$(call forget,$(STAMPS)/trim,$(BUILD)/trim.odb)
 $(call forget,$(STAMPS)/final,$(BUILD)/final.gds)
 $(call forget,$(STAMPS)/views,$(VIEWS)/ivy_sft_fast.lib)
 
 STAGE_ENV := IVY_BUILD=$(BUILD) IVY_TECH=$(TECH) IVY_SDC="$(SDC)"
 
-.PHONY: tech synth floorplan place cts route eco final views check ci ir congestion picture picture-final picture-small early clean hashes
+.PHONY: tech synth floorplan place cts route eco trim final views check ci ir congestion picture picture-final picture-small early clean hashes
 tech:      $(TECH)/stamp.$(TECH_HASH)
 synth:     $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -92,6 +96,7 @@ place:     $(STAMPS)/place.$(PLACE_HASH)
 cts:       $(STAMPS)/cts.$(CTS_HASH)
 route:     $(STAMPS)/route.$(ROUTE_HASH)
 eco:       $(STAMPS)/eco.$(ECO_HASH)
+trim:      $(STAMPS)/trim.$(TRIM_HASH)
 final:     $(STAMPS)/final.$(FINAL_HASH)
 views:     $(STAMPS)/views.$(VIEWS_HASH)
 
@@ -161,16 +166,24 @@ $(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/cts.$(CTS_HASH)
 # Timing repair on the routed database
 # ------------------------------------------------------------------------------
 $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
-	rm -f $(STAMPS)/eco.* $(STAMPS)/final.*
+	rm -f $(STAMPS)/eco.* $(STAMPS)/trim.* $(STAMPS)/final.*
 	for round in $$(seq $(ECO_FIRST_ROUND) $(ECO_ROUNDS)); do \
 	  IVY_ECO_ROUND=$$round IVY_ECO_ROUNDS=$(ECO_ROUNDS) $(STAGE_ENV) $(OPENROAD) $(FLOW)/scripts/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_$$round.log; \
 	done
 	echo $(ECO_HASH) > $@
 
 # ------------------------------------------------------------------------------
+# Threshold-voltage trim on the routed block (no new route)
+# ------------------------------------------------------------------------------
+$(STAMPS)/trim.$(TRIM_HASH): | $(STAMPS)/eco.$(ECO_HASH)
+	rm -f $(STAMPS)/trim.* $(STAMPS)/final.*
+	$(STAGE_ENV) $(OPENROAD) $(FLOW)/scripts/trim.tcl 2>&1 | tee $(BUILD)/logs/trim.log
+	echo $(TRIM_HASH) > $@
+
+# ------------------------------------------------------------------------------
 # Fill, final views and GDS
 # ------------------------------------------------------------------------------
-$(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/eco.$(ECO_HASH)
+$(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/trim.$(TRIM_HASH)
 	rm -f $(STAMPS)/final.* $(STAMPS)/views.*
 	$(STAGE_ENV) $(OPENROAD) $(FLOW)/scripts/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
 	echo $(FINAL_HASH) > $@
@@ -232,5 +245,6 @@ hashes:
 	@echo "cts       $(CTS_HASH)"
 	@echo "route     $(ROUTE_HASH)"
 	@echo "eco       $(ECO_HASH)"
+	@echo "trim      $(TRIM_HASH)"
 	@echo "final     $(FINAL_HASH)"
 	@echo "views     $(VIEWS_HASH)"

@@ -247,11 +247,17 @@ proc swap_on_extraction {margin} {
   return $swapped
 }
 
+# Each reroute moves data slew too. In the landing run of commit 1902eb0,
+# round 1 mended 67 slew violations with a 10% margin and 8 stood once
+# rerouted; round 2 mended those and the reroute left 14 new ones, all loads
+# of the 53-pin net net8049, whose wires had been extracted in both rounds:
+# 310.1 ps at SS and 330.4 ps at FF after the last route, so it had read
+# under 288 ps before it. Slew is therefore repaired with a 20% margin.
 proc repair {setup_margin hold_margin passes} {
   global before_spef
   clock_gates_kept 0
   unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 10
   split_slow_nets
   set_case_analysis 0 [get_ports test_mode]
   for {set pass 1} {$pass <= $passes} {incr pass} {

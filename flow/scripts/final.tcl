@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
-load_stage eco 1
+load_stage trim 1
 
 set block   [ord::get_db_block]
 set reports $build/reports

@@ -1,0 +1,282 @@
+# ==============================================================================
+# trim.tcl : threshold-voltage trim of the routed block on its extraction
+# ==============================================================================
+#
+# The ECO stage repairs on the extraction of the block before its last route,
+# and that route moves timing by some picoseconds: in the landing run of
+# commit 1902eb0, the last round ended at +17.4 ps of setup at SS, read
+# +4.3 ps once rerouted, and left data slew of 330.4 ps at FF on 14 loads of
+# one 53-pin net whose repair had put it under the limit; clk_core arrived
+# over 81.4 ps at SS (434.3 to 515.8 ps), against the 80-ps target of the
+# skew check.
+#
+# A cell's LVT, RVT and SLVT masters share footprint and pins, so swapping
+# one for another needs no new route. This stage therefore reads the final
+# route's own extraction and, with swaps only:
+#   1. clock tree: buffers all of whose sinks arrive late take SLVT, and
+#      buffers (not leaves) all of whose sinks arrive early take RVT,
+#      until the spread at SS is within the goal;
+#   2. data slew: the driver of every net with a load over the limit at any
+#      corner takes its SLVT twin;
+#   3. setup: the cells on the worst path of each endpoint under the margin
+#      at SS take their SLVT twins, in passes;
+#   4. hold: each swap of steps 1 to 3 that lies on a hold path under the
+#      floor at either corner is undone.
+# Every step reads the extraction again after its swaps, so that each is
+# judged on the routed wires. Wires, placement and every other cell stay as
+# they are.
+#
+# On the ECO stage's database of that landing run (run trim9), the stage took
+# 10.7 minutes: 10 late buffers to SLVT and 13 early ones to RVT took the
+# spread from 81.4 to 75.8 ps (setup -1.6 ps), 33 cells to SLVT took setup to
+# +9.0 ps, one swap was undone for hold, which stayed at +4.1 ps at FF. The
+# SLVT driver of the slow net left its 14 loads over the limit, so data slew
+# has its margin in the ECO stage's repair instead.
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set ::clock_tree_built 1
+load_stage eco 1
+
+set block   [ord::get_db_block]
+set reports $build/reports
+set start   [clock seconds]
+
+source $scripts/timing.tcl
+
+set clock_stage      trim
+set clock_parasitics {}
+set clock_edit_begin {}
+set clock_edit_end   {}
+source $scripts/clock_balance.tcl
+
+set spread_goal   72e-12
+set setup_margin  10.0
+set hold_floor    1.0
+set slew_limit    320e-12
+set original      [dict create]
+set swap_step     [dict create]
+
+proc reread {} {
+  global spef
+  read_extracted_spef $spef
+}
+
+proc flavour_of {inst} {
+  if {[regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> base flavour]} {
+    return [list $base $flavour]
+  }
+  return {}
+}
+
+# Swaps a cell to the given flavour and remembers its first master and the
+# step that moved it
+proc swap_to {inst flavour step} {
+  global original swap_step
+  set parts [flavour_of $inst]
+  if {$parts eq {}} { return 0 }
+  lassign $parts base current
+  if {$current eq $flavour} { return 0 }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavour]
+  if {$twin eq "NULL"} { return 0 }
+  set name [$inst getName]
+  if {![dict exists $original $name]} { dict set original $name [[$inst getMaster] getName] }
+  dict set swap_step $name $step
+  $inst swapMaster $twin
+  return 1
+}
+
+proc undo_swap {inst} {
+  global original swap_step
+  set name [$inst getName]
+  if {![dict exists $original $name]} { return 0 }
+  $inst swapMaster [[ord::get_db] findMaster [dict get $original $name]]
+  dict unset original $name
+  dict unset swap_step $name
+  return 1
+}
+
+proc slew_violations {} {
+  set pins {}
+  foreach scene {slow fast} {
+    tee -quiet -variable report [list report_check_types -max_slew -violators -scenes $scene]
+    foreach line [split $report "\n"] {
+      if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        lappend pins $name
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set spef $build/trim.spef
+extract_to $spef
+reread
+timing_summary routed
+set slews_before [llength [slew_violations]]
+puts "trim  routed: $slews_before pins over the slew limit"
+
+# ------------------------------------------------------------------------------
+# 1. Clock tree
+# ------------------------------------------------------------------------------
+# The sinks' arrivals at SS (clock_balance.tcl) give each tree buffer the
+# earliest and latest sink below it. A buffer whose every sink lies above
+# the earliest arrival plus the goal takes SLVT; one whose every sink lies
+# below the latest arrival less the goal takes RVT, leaves excepted, since
+# a leaf's drive sets its sinks' clock-pin slew. A swapped buffer is not
+# swapped back the other way in a later pass.
+proc leaf_buffer {inst} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL"} { return 1 }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[clock_input $load] eq "NULL" || [$load isBlock] || [[$load getMaster] isSequential]} { return 1 }
+    if {![is_buffer $load] && ![string match INV* [[$load getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set spread [measure_sinks]
+  if {$spread <= $spread_goal} break
+  set early [lindex $sorted_arrivals 0]
+  set late  [lindex $sorted_arrivals end]
+  set faster 0
+  set slower 0
+  foreach inst [tree_nodes] {
+    if {![is_buffer $inst]} continue
+    set name [$inst getName]
+    if {$node_min($inst) > $early + $spread_goal} {
+      if {[dict exists $swap_step $name] && [dict get $swap_step $name] eq "clock_slow"} continue
+      incr faster [swap_to $inst SL clock_fast]
+    } elseif {$node_max($inst) < $late - $spread_goal && ![leaf_buffer $inst]} {
+      if {[dict exists $swap_step $name] && [dict get $swap_step $name] eq "clock_fast"} continue
+      incr slower [swap_to $inst R clock_slow]
+    }
+  }
+  puts [format "trim  clock pass %d: spread %.1f ps at SS, %d late buffers to SLVT, %d early buffers to RVT" \
+    $pass [expr {$spread * 1e12}] $faster $slower]
+  if {$faster + $slower == 0} break
+  reread
+}
+measure_sinks
+set worst_clock_slew [lindex [clock_pin_slews] 0 0]
+puts [format "trim  clock-pin slew at SS at most %.1f ps" $worst_clock_slew]
+timing_summary clock
+
+# ------------------------------------------------------------------------------
+# 2. Data slew
+# ------------------------------------------------------------------------------
+set drivers [dict create]
+foreach name [slew_violations] {
+  set pin [sta::sta_to_db_pin [get_pins $name]]
+  if {$pin eq "NULL"} continue
+  set net [$pin getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  dict set drivers [[$driver getInst] getName] [$driver getInst]
+}
+set swapped 0
+foreach name [lsort [dict keys $drivers]] {
+  set inst [dict get $drivers $name]
+  if {[$inst isDoNotTouch]} continue
+  if {[swap_to $inst SL slew]} {
+    incr swapped
+    puts "trim  slew: $name to [[$inst getMaster] getName]"
+  }
+}
+if {$swapped > 0} { reread }
+puts "trim  slew: $swapped drivers to SLVT, [llength [slew_violations]] pins over the limit"
+
+# ------------------------------------------------------------------------------
+# 3. Setup
+# ------------------------------------------------------------------------------
+proc worst_setup {} {
+  return [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  if {[worst_setup] >= $setup_margin} break
+  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 500 \
+               -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$setup_margin * 1e-12}]]]
+  set swapped 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [sta::sta_to_db_pin [get_property $point pin]]
+      if {$pin eq "NULL"} continue
+      set inst [$pin getInst]
+      if {[$inst isDoNotTouch]} continue
+      if {[dict exists $swap_step [$inst getName]] && [dict get $swap_step [$inst getName]] eq "clock_slow"} continue
+      incr swapped [swap_to $inst SL setup]
+    }
+  }
+  puts [format "trim  setup pass %d: %d endpoints under %.1f ps at SS, %d cells to SLVT" \
+    $pass [llength $paths] $setup_margin $swapped]
+  if {$swapped == 0} break
+  reread
+  timing_summary "setup $pass"
+}
+
+# ------------------------------------------------------------------------------
+# 4. Hold
+# ------------------------------------------------------------------------------
+# A swap on a hold path under the floor is undone: for a data cell, the swap
+# itself; for a clock buffer, any swapped buffer on the clock paths of the
+# path's two registers.
+proc clock_ancestors {pin} {
+  set found {}
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin eq "NULL"} { return {} }
+  set net [$db_pin getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set input [clock_input $inst]
+    if {$input eq "NULL"} break
+    lappend found $inst
+    set net [$input getNet]
+  }
+  return $found
+}
+
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set undone 0
+  set short 0
+  foreach scene {slow fast} {
+    set paths [find_timing_paths -path_delay min -scenes $scene -group_path_count 500 \
+                 -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$hold_floor * 1e-12}]]]
+    incr short [llength $paths]
+    foreach path $paths {
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin [sta::sta_to_db_pin [get_property $point pin]]
+        if {$pin ne "NULL"} { lappend cells [$pin getInst] }
+      }
+      foreach end {startpoint endpoint} {
+        set point [get_property $path $end]
+        if {[get_property $point is_port]} continue
+        set instance [[sta::sta_to_db_pin $point] getInst]
+        if {[$instance findITerm CLK] eq "NULL"} continue
+        lappend cells {*}[clock_ancestors [get_pins [$instance getName]/CLK]]
+      }
+      foreach inst $cells { incr undone [undo_swap $inst] }
+    }
+  }
+  puts [format "trim  hold pass %d: %d paths under %.1f ps, %d swaps undone" $pass $short $hold_floor $undone]
+  if {$undone == 0} break
+  reread
+  timing_summary "hold $pass"
+}
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+set counts [dict create]
+dict for {name step} $swap_step { dict incr counts $step }
+puts "trim  swaps kept: [expr {[dict size $counts] ? $counts : {none}}]"
+measure_sinks
+timing_summary trimmed
+puts "trim  [llength [slew_violations]] pins over the slew limit (routed: $slews_before)"
+save_stage trim
