@@ -826,6 +826,12 @@ The tree is built in the following order.
    buffer the gates' enable and scan-enable pins.
 8. After routing, the ECO stage makes a BUFx24 of any leaf still above 55 ps
    at SS on extracted wires, and splits a BUFx24 leaf that is still over.
+9. On the last route's extraction, the trim stage changes threshold voltage
+   only, which needs no new route: while the sinks spread over more than 72
+   ps at SS, each tree buffer whose sinks all arrive more than 72 ps after
+   the earliest takes its SLVT twin, and each buffer above the leaves whose
+   sinks all arrive more than 72 ps before the latest takes its RVT twin. A
+   clock swap on a hold path left under 1 ps at either corner is undone.
 
 Scan uses eight ``clk_core`` chains and one ``clk_reg`` chain, stitched by
 location after placement. Chain k runs from ``scan_in[k]`` to

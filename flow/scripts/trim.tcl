@@ -21,7 +21,10 @@
 #   3. setup: the cells on the worst path of each endpoint under the margin
 #      at SS take their SLVT twins, in passes;
 #   4. hold: each swap of steps 1 to 3 that lies on a hold path under the
-#      floor at either corner is undone.
+#      floor at either corner is undone;
+#   5. hold left by the route: the data cells of a hold path still under
+#      the floor go one threshold step slower where their setup slack at SS
+#      allows it.
 # Every step reads the extraction again after its swaps, so that each is
 # judged on the routed wires. Wires, placement and every other cell stay as
 # they are.
@@ -31,7 +34,9 @@
 # spread from 81.4 to 75.8 ps (setup -1.6 ps), 33 cells to SLVT took setup to
 # +9.0 ps, one swap was undone for hold, which stayed at +4.1 ps at FF. The
 # SLVT driver of the slow net left its 14 loads over the limit, so data slew
-# has its margin in the ECO stage's repair instead.
+# has its margin in the ECO stage's repair instead. Step 5, tried on the
+# same database with the hold floor raised to 8 ps (run trim9b), slowed 11
+# cells and took hold at FF from +4.1 to +8.0 ps, with setup unchanged.
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -268,6 +273,62 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   if {$undone == 0} break
   reread
   timing_summary "hold $pass"
+}
+
+# ------------------------------------------------------------------------------
+# 5. Hold left by the route
+# ------------------------------------------------------------------------------
+# A hold path still under the floor with no swap of this stage on it slows
+# down by one threshold step (SLVT to LVT, LVT to RVT) on each of its data
+# cells, the launching register included, whose worst setup slack through
+# the cell at SS exceeds the guard, so that setup keeps its margin. Clock
+# cells are left alone.
+set hold_setup_guard 40.0
+proc slower_flavour {flavour} {
+  return [dict get {SL L L R R {}} $flavour]
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set slowed 0
+  set short 0
+  set candidates {}
+  foreach scene {slow fast} {
+    set paths [find_timing_paths -path_delay min -scenes $scene -group_path_count 500 \
+                 -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$hold_floor * 1e-12}]]]
+    incr short [llength $paths]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set sta_pin [get_property $point pin]
+        if {[get_property $sta_pin is_port]} continue
+        if {[get_property $sta_pin direction] ne "output"} continue
+        set inst [[sta::sta_to_db_pin $sta_pin] getInst]
+        if {[$inst isDoNotTouch]} continue
+        set input [clock_input $inst]
+        if {[is_buffer $inst] && $input ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} continue
+        lappend candidates [list $inst $sta_pin]
+      }
+    }
+  }
+  # Slack queries bring timing up to date, which frees the paths found
+  # above, and a swap makes it stale: every query comes before any swap.
+  set chosen {}
+  foreach candidate $candidates {
+    lassign $candidate inst sta_pin
+    set slack [get_property $sta_pin slack_max]
+    if {$slack eq "" || $slack < $hold_setup_guard} continue
+    lappend chosen $inst
+  }
+  foreach inst [lsort -unique $chosen] {
+    set parts [flavour_of $inst]
+    if {$parts eq {}} continue
+    set target [slower_flavour [lindex $parts 1]]
+    if {$target eq {}} continue
+    incr slowed [swap_to $inst $target hold]
+  }
+  puts [format "trim  hold slowing pass %d: %d paths under %.1f ps, %d cells one threshold step slower" \
+    $pass $short $hold_floor $slowed]
+  if {$slowed == 0} break
+  reread
+  timing_summary "slowed $pass"
 }
 
 # ------------------------------------------------------------------------------
