@@ -40,6 +40,36 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# ------------------------------------------------------------------------------
+# The swaps, applied to the routed database
+# ------------------------------------------------------------------------------
+# Extraction drops the router's patches from the database in memory, so the
+# session that extracts and chooses the swaps (below) does not write its
+# database. Run e12 did: its block lost the small M2 patches at the vias and
+# sign-off's DRC found 24,679 V1.M2.EN.2 markers and corner-spacing markers
+# on M2 and M3, and LVS 7 shapes of the database missing from the GDS. The
+# swaps go to a list, and a second session applies them to the ECO stage's
+# database as the router left it.
+if {[info exists ::env(IVY_TRIM_APPLY)]} {
+  load_stage eco
+  set block [ord::get_db_block]
+  set stream [open $::env(IVY_TRIM_APPLY)]
+  set applied 0
+  foreach line [split [read $stream] "\n"] {
+    if {$line eq ""} continue
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} { error "trim: cannot swap $name to $master_name" }
+    $inst swapMaster $master
+    incr applied
+  }
+  close $stream
+  puts "trim  $applied swaps applied to the routed database"
+  save_stage trim
+  exit
+}
+
 set ::clock_tree_built 1
 load_stage eco 1
 
@@ -340,4 +370,12 @@ puts "trim  swaps kept: [expr {[dict size $counts] ? $counts : {none}}]"
 measure_sinks
 timing_summary trimmed
 puts "trim  [llength [slew_violations]] pins over the slew limit (routed: $slews_before)"
-save_stage trim
+
+set list $build/trim_swaps.txt
+set stream [open $list w]
+foreach name [lsort [dict keys $original]] {
+  puts $stream [list $name [[[$block findInst $name] getMaster] getName]]
+}
+close $stream
+set ::env(IVY_TRIM_APPLY) $list
+exec openroad -no_init -exit -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
