@@ -552,8 +552,11 @@ FF      1.7276 mW   275.9 ps
 
 The constraint sources are ``flow/constraints/ivy_sft_func.sdc`` and
 ``flow/constraints/ivy_sft_shift.sdc``, which source the sign-off tool's
-port-budget script (``/opt/signoff/sdc.tcl``). The open sign-off items are
-listed with their reasons in ``signoff/pending``.
+port-budget script (``/opt/signoff/sdc.tcl``). The sign-off items that
+release 1.1's block leaves open are those of its release run (*Release 1.1
+run*); ``signoff/pending`` lists those of the current flow, and holds no
+row since the flow's data-slew margin (*Closure, seventh round*, section
+4).
 
 Known limits
 ============

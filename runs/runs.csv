@@ -70,3 +70,13 @@ cts_rtl7_land9,cts,30.0,0.0,3.6,,,,closure_6.rst
 groute_rtl7_land9,groute,-58.5,-110.7,-15.2,0,,,closure_6.rst
 route_rtl7_land9,route,-58.7,-6896.0,-11.4,0,0,,closure_6.rst
 eco_rtl7_land9,eco,4.3,0.0,4.1,,0,8511.8,closure_6.rst
+trim9,eco,9.0,0.0,4.1,,,,closure_7.rst
+trim9b,eco,9.0,0.0,8.0,,,,closure_7.rst
+e12_round1,eco,-33.7,-437.4,-10.1,,0,,closure_7.rst
+e12_round2,eco,8.4,0.0,5.7,,0,,closure_7.rst
+e12_trim,eco,4.1,0.0,5.7,,24756,8533.6,closure_7.rst
+e12b,eco,4.1,0.0,5.7,,0,8533.6,closure_7.rst
+cts_rtl7_land10,cts,16.6,0.0,4.2,,,,closure_7.rst
+groute_rtl7_land10,groute,-87.4,-5272.5,-7.1,0,,,closure_7.rst
+route_rtl7_land10,route,-71.9,-11797.6,-6.9,0,0,,closure_7.rst
+eco_round1_rtl7_land10,eco,-23.5,-80.0,-8.9,,0,,closure_7.rst

@@ -14,7 +14,7 @@ The block is hardened flat as `ivy_sft` in ASAP7 on a seven-layer stack
 
 ![Routed layout](runs/landing_small.png)
 
-The picture shows the final block of this round's landing run (`land9`,
+The picture shows the final block of the sixth round's landing run (`land9`,
 one uninterrupted `make signoff` from a clean checkout at commit 1902eb0)
 on the frozen outline: key banks in three columns on each side of the
 central logic column, action banks and the path table at the ends,
@@ -23,40 +23,44 @@ descriptor pins on the north edge and decision pins on the south edge.
 
 ## Status
 
-The design is **not signed off**. The latest layout is the final block of
-this round's landing run `land9` (`runs/closure_6.rst`, section 4): one
-uninterrupted `make signoff RECORD=--record` from a clean checkout at
-commit **1902eb0**. Its whole sign-off ended **SIGNOFF FAIL**, with every
-timing item met for the first time: setup +4.3 ps at SS, hold +4.1 ps at
-FF, mode `shift` met. Two checks failed. Electrical: data slew at FF on 14
-loads of one 53-pin net, 330.4 ps at worst against 320 ps (SS and TT
-within the limit). Slack: only its pending row `ivy_sft:slack`, which that
-commit still held from the fifth round and which covered nothing; the row
-is removed since commit d1700fa's successors (this record's commit), and a
-row `ivy_sft:electrical` now lists the slew miss. DRC, LVS, routing, the
-power grid, IR drop (2.10%), placement, macros, equivalence, crossings,
-the constraint and clock checks (port-register skew 27.1 ps), gate
-simulation, power, bench, coverage, mutants and the die area goal passed.
-Of the own checks, the `clk_core` skew failed at SS, 81.4 ps against 80 ps
-(66.1 ps at FF); every other own check passed, and the hand-off views were
-written and read back (STA on them: +4.3 ps, as sign-off).
+The design is **not signed off**. The latest landing run with a sign-off
+is still `land9` (`runs/closure_6.rst`, section 4): one uninterrupted
+`make signoff RECORD=--record` from a clean checkout at commit
+**1902eb0**, whose whole sign-off ended **SIGNOFF FAIL**. Every timing
+item was met there (setup +4.3 ps at SS, hold +4.1 ps at FF, mode `shift`
+met); electrical failed on data slew at FF (330.4 ps on 14 loads of one
+53-pin net, against 320 ps), and slack on a stale pending row. Of the own
+checks, the `clk_core` skew failed at SS (81.4 ps against 80 ps; 66.1 ps
+at FF). The table below gives that run's figures.
 
-This round (`runs/closure_6.rst`) found why every ECO round lost its
-repaired setup once routed: each edit of `repair_timing`, a resized or
-threshold-swapped load included, puts that cell's nets on the placement
-estimate, which on slow routed nets is far faster than their extraction,
-so repair reports paths as mended that it never touched (on `land6`'s
-round 2: +20.2 ps reported, -23.4 ps with the extraction read back).
-Commit 1902eb0 makes each ECO round end on the extracted view: after
-repair, every net whose pins did not move gets its extracted wire back,
-and the cells of paths still under the setup margin take their SLVT twins,
-in up to three passes. That closed timing in `land9`. The same round's
-other landing run, `land8` (commit b25cbf2, the older ECO stage), ended
-SIGNOFF FAIL with setup -24.9 ps, hold -2.5 ps at FF, 15 data-slew pins
-and a `clk_core` skew of 105.3 ps. The two runs also showed that
-placement's `optimize_mirroring` is not repeatable (two flip-flops mirrored
-differently from the same inputs); commit e45c4fe removes it and has not
-been built by a landing run (`.ci/run` builds it through placement).
+This round (`runs/closure_7.rst`) added a trim stage after the ECO stage
+(commit 9d9153b): on the last route's extraction it swaps cells between
+their LVT, RVT and SLVT masters, which share footprint and pins and so
+need no new route, to narrow the `clk_core` spread at SS, take setup to a
+margin and keep hold; the ECO stage now repairs data slew with a 20%
+margin. The landing run of this round, `land10` at commit 9d9153b, was
+stopped after 5 h 4 min in the second ECO round's detailed routing, which
+had stopped converging (55 violations after nine iterations, the last
+three on one thread, 12 to 34 minutes each); it gave no final block and
+no sign-off (section 5). Two faults of commit 9d9153b were found on the
+way and mended after it: the trim stage wrote its database after
+extraction, which drops the router's patches (sign-off then failed
+routing, DRC and LVS; commit bb7f941 applies the swaps in a second
+session), and the pending list kept the row `ivy_sft:electrical` (commit
+fa59cb7 removes it).
+
+The flow of commit bb7f941 was run from `land9`'s routed block (runs
+`e12` and `e12b`, section 4; not a landing run, since its routed block
+comes from commit 1902eb0): its whole sign-off at commit bb7f941 failed
+only on that pending row. Setup +4.1 ps at SS, hold +5.7 ps at FF, data
+slew met at every corner, clock-pin slew 56.1 ps at TT, DRC, LVS and
+routing clean, and the own `clk_core` skew check passed (75.9 ps at SS,
+67.6 ps at FF). The same block's whole sign-off at commit fa59cb7, with
+the pending list empty, gave **SIGNOFF PASS** (section 6): this is not a
+signed-off block, since it was not built by one uninterrupted `make
+signoff` from a clean checkout, and the other own checks and the views
+were not run on it. One uninterrupted landing run at fa59cb7 or later,
+which builds that flow from its own placement, is still to be made.
 
 Release 1.1 (`runs/release_1_1.rst`) is still the fifth round's block
 (`land6`, commit e8edb12, SIGNOFF FAIL on setup -11.3 ps); no release has
@@ -92,9 +96,9 @@ the SRAMs are estimates.
 | Power share of M6 and M7 tracks | <= 30% | 16.95% and 26.36% | `make power-share`, landing run |
 | Power | (recorded) | 111.4 mW at the workload, TT | sign-off, landing run |
 | Static IR drop | <= 3% per rail | 2.10% (14.7 mV) on the worse rail, fed at the M7 supply pins | sign-off, landing run |
-| clk_core skew | <= 80 ps | **81.4 ps at SS: not met**; 66.1 ps at FF | `scripts/clock_skew.tcl`, landing run |
+| clk_core skew | <= 80 ps | **81.4 ps at SS: not met**; 66.1 ps at FF (run `e12b`, not a landing run: 75.9 ps at SS, 67.6 ps at FF) | `scripts/clock_skew.tcl`, landing run |
 | Clock-pin slew at TT | <= 60 ps | met (53.2 ps at most) | sign-off, landing run |
-| Data slew | <= 320 ps | **330.4 ps at FF on 14 pins of one net: not met**; met at SS and TT | sign-off, landing run |
+| Data slew | <= 320 ps | **330.4 ps at FF on 14 pins of one net: not met**; met at SS and TT (run `e12b`, not a landing run: met at every corner) | sign-off, landing run |
 | SLVT share | <= 32% of instances | 8.54% on the final block | `make slvt-share`, landing run |
 | Global-route overflow, router violations | 0 | 0 and 0 | landing run |
 | DRC, LVS | clean | pass (LVS traces metal to the cells' pins, since the kit has no LVS deck; the DRC deck ran on sign-off's sample of windows) | sign-off, landing run |
@@ -113,28 +117,33 @@ The known weaknesses are these:
   extracts the routed block, takes every wire off, repairs on the
   extraction, routes the changed nets globally in incremental mode against
   the old guides and routes the whole block in detail along the guides.
-  Setup is repaired with a 20-ps margin and the last round's hold with 15
-  ps, and the far loads of a signal net over the slew limit on extraction
-  get a buffer halfway. `repair_timing` puts every net whose cells it edits
-  on the placement estimate, so its own figures were 35 to 61 ps of setup
-  and up to 17 ps of hold better than the routed result
-  (`runs/closure_6.rst`, sections 1 and 3). Since commit 1902eb0 each
-  round reads the extraction back after repair and swaps the cells of
-  paths still under the setup margin to SLVT, which mends setup on the
-  extracted view; hold repair is still judged on the estimate, and the
-  extracted view after it showed -11 to -15 ps at FF in run `land9`.
-  Routing only the changed nets in detail was tried and failed (track
-  assignment took up every net, and DRT-1231 on a routed block), so every
-  net is routed again in each round, which moves single paths by up to
-  about 15 ps either way.
-- On the landing run's block timing is met with little to spare (setup
-  +4.3 ps at SS, hold +4.1 ps at FF), and the ECO stage repairs nothing
-  after its last route: data slew rose over the limit there on one 53-pin
-  net at FF (330.4 ps), and a single path can still move by about 50 ps
-  when the block is routed again (round 1 of `land9`). Hold repair is
-  judged on the estimate, as setup repair was before commit 1902eb0; its
-  extracted view read -11 to -15 ps at FF, and the routed block +4.1 ps.
-  The SRAM clock pins face the die edges, so their buffers stand 6 to 52
+  Setup is repaired with a 20-ps margin, the last round's hold with 15 ps
+  and data slew with a 20% margin (since commit 9d9153b), and the far
+  loads of a signal net over the slew limit on extraction get a buffer
+  halfway. `repair_timing` puts every net whose cells it edits on the
+  placement estimate, so its own figures were 35 to 61 ps of setup and up
+  to 17 ps of hold better than the routed result (`runs/closure_6.rst`,
+  sections 1 and 3). Since commit 1902eb0 each round reads the extraction
+  back after repair and swaps the cells of paths still under the setup
+  margin to SLVT, which mends setup on the extracted view; hold repair is
+  still judged on the estimate, and the extracted view after it showed -11
+  to -15 ps at FF in runs `land9` and `land10`. Routing only the changed
+  nets in detail was tried and failed (track assignment took up every net,
+  and DRT-1231 on a routed block), so every net is routed again in each
+  round, which moves single paths by up to about 50 ps either way.
+- The detailed route of an ECO round can stop converging: in `land10`'s
+  second round it stood at 55 violations after nine iterations, the last
+  three on one thread at 12 to 34 minutes each, and the run was stopped
+  (`runs/closure_7.rst`, section 5). The stage has no bound on it, and
+  where those violations lay was not read.
+- The trim stage (since commit 9d9153b; `runs/closure_7.rst`, sections 1
+  to 4) is the only step after the last route, and it changes threshold
+  voltage only: it cannot mend data slew (an SLVT driver left `land9`'s
+  slow net over the limit) and it mends hold only where the path's cells
+  have setup to spare (commit e72677a). Its margins are thin: setup +4.1
+  ps at SS and hold +5.7 ps at FF in run `e12b`, where the last endpoint
+  under 10 ps had no cell left to swap.
+- The SRAM clock pins face the die edges, so their buffers stand 6 to 52
   um from the pins.
 - The clk_core tree is balanced on placement estimates. No clock wire
   reaches a load more than 80 um from its driver, the clock gates keep
@@ -143,8 +152,12 @@ The known weaknesses are these:
   2; `runs/closure_5.rst`, section 2). On `land9`'s block the skew is 81.4 ps
   at SS, 1.4 ps over; the earliest sinks are the registers behind the
   clock gate of register-port counter 0 at the west edge (434.3 ps), the
-  latest the relocation stage's (515.8 ps). The clock nets below the stash's gates still route up to 2.2 times
-  their extent, in the congested central column (below).
+  latest the relocation stage's (515.8 ps). The trim stage narrows the
+  spread after routing by threshold swaps of tree buffers (81.9 to 75.9 ps
+  in run `e12`), at a cost of 7.6 ps of setup there; the tree itself is
+  still built about 34 ps narrower than it routes. The clock nets below
+  the stash's gates still route up to 2.2 times their extent, in the
+  congested central column (below).
 - Routes detour in the central logic column between the SRAM columns: on
   the routed block of run `land6` the wire beyond 1.3 times each net's
   half-perimeter lies almost all between x = 90 and 240 um, and 706 nets
@@ -167,8 +180,10 @@ The known weaknesses are these:
   mirrored two stacked flip-flops of the stash one way in `land7` and
   `land9` and the other way in `land8`, and `land8`'s block parted from
   there (global-route setup -94.1 against -75.4 ps). Commit e45c4fe removes
-  it from placement too; no landing run has built that commit yet
-  (`runs/closure_6.rst`, section 5).
+  it from placement too (`runs/closure_6.rst`, section 5); since then the
+  landing run `land10` and the `.ci/run` runs at e45c4fe and 9d9153b wrote
+  byte-identical placement databases (`runs/closure_7.rst`, section 5).
+  The ECO and trim stages were not run twice from the same input.
 - Two mutants survive within the bars (30 of 30, 18 of 20). Both only write
   or read the banks while the core reset's clear runs, which no port can
   see; the design review gives the argument. The new reset case checks that
@@ -230,14 +245,18 @@ reached the routed block in 1 h 13 min, its ECO stage took 61 minutes, and
 the whole sign-off ended 2 h 39 min after the start (`runs/closure_3.rst`,
 section 7). The fourth round's landing run reached the routed block in 1 h 37 min
 and took 41 minutes for each of its two ECO rounds (`runs/closure_4.rst`,
-section 4). This round's landing run reached the routed block in 1 h 27
+section 4). The fifth round's landing run reached the routed block in 1 h 27
 min, took 52 and 57 minutes for its ECO rounds, and ended after 3 h 55 min
 with the views read back (`runs/closure_5.rst`, section 4); `signoff run
---release` on it, release 1.1, took 22 minutes (`runs/release_1_1.rst`). This
-round's landing run `land9`, on seven cores beside another landing run,
+--release` on it, release 1.1, took 22 minutes (`runs/release_1_1.rst`). The
+sixth round's landing run `land9`, on seven cores beside another landing run,
 reached the routed block in 1 h 42 min, took 72 and 81 minutes for its
 ECO rounds, ended its whole sign-off after 4 h 46 min and read its
-views back after 5 h 5 min (`runs/closure_6.rst`, section 4). `make signoff
+views back after 5 h 5 min (`runs/closure_6.rst`, section 4). The seventh
+round's `land10` reached the routed block in 1 h 50 min and took 68
+minutes for its first ECO round; its second was stopped after 2 h 4 min
+(`runs/closure_7.rst`, section 5). The trim stage took 10.7 minutes on
+`land9`'s block (run `trim9`), and the whole sign-off about 30 minutes. `make signoff
 RECORD=--record` also renews `runs/signoff.csv`, the figures that sign-off's
 record check compares (written by `signoff run`, not by hand). `make views`
 writes the views alone into `build/views/`: GDS, LEF, netlist, one SPEF and
@@ -246,7 +265,7 @@ one Liberty file for each of SS, TT and FF, and the SDC of modes `func` and
 runs the fill model of the specification's capacity section. Other targets:
 `make bench`, `make function`, `make model`, `make tech`, `make synth`,
 `make place`, `make early`, `make own-checks`, `make skew`, `make
-gds-layers`, and the stages `make cts route eco final`.
+gds-layers`, and the stages `make cts route eco trim final`.
 
 `build/` holds every output and is never committed.
 
@@ -257,8 +276,11 @@ through placement (die 361.263 x 120.421 um, starting utilization 45.47%).
 The project's CI passed again at commit 577efb5 (652 s), and `.ci/run`
 passed in a fresh clone with an empty HOME at commit d0edbcd (13 minutes on
 eight cores), at commit c5375cf (891 s on seven cores) and at commit
-a4c5e6a (895 s on eight cores), and at commit e45c4fe (1,124 s on eight
-cores, beside a landing run).
+a4c5e6a (895 s on eight cores), at commit e45c4fe (1,124 s on eight
+cores, beside a landing run), and at commit 9d9153b (1,026 s on seven
+cores, beside a landing run); its placement database was byte-identical
+to the placement of the landing run `land10` and to that of the run at
+e45c4fe.
 `make function` (bench, coverage, mutants) passed at commit aa65ed5, and
 the landing run's sign-off passed the bench, coverage and mutants again at
 2b33eee.
