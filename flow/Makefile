@@ -49,8 +49,8 @@ PLACE_SCRIPTS := $(addprefix $(FLOW)/scripts/,settings.tcl place.tcl) \
   $(wildcard $(FLOW)/scripts/scan_stitch.tcl)
 
 CTS_SCRIPTS   := $(addprefix $(FLOW)/scripts/,settings.tcl clock_balance.tcl cts.tcl)
-ROUTE_SCRIPTS := $(addprefix $(FLOW)/scripts/,settings.tcl timing.tcl route.tcl)
-ECO_SCRIPTS   := $(addprefix $(FLOW)/scripts/,settings.tcl timing.tcl clock_balance.tcl eco.tcl)
+ROUTE_SCRIPTS := $(addprefix $(FLOW)/scripts/,settings.tcl timing.tcl route.tcl droute.tcl)
+ECO_SCRIPTS   := $(addprefix $(FLOW)/scripts/,settings.tcl timing.tcl clock_balance.tcl eco.tcl droute.tcl)
 # Repair rounds on extracted parasitics, each a session of its own
 ECO_ROUNDS    := 2
 # Resume at a later round from eco_<round - 1>.odb (part of the stage's hash)
@@ -160,6 +160,8 @@ $(STAMPS)/cts.$(CTS_HASH): | $(STAMPS)/place.$(PLACE_HASH)
 $(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/cts.$(CTS_HASH)
 	rm -f $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/final.*
 	$(STAGE_ENV) $(OPENROAD) $(FLOW)/scripts/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
+	IVY_DROUTE_INPUT=groute IVY_DROUTE_OUTPUT=route IVY_DROUTE_LABEL=route $(STAGE_ENV) \
+	  $(OPENROAD) $(FLOW)/scripts/droute.tcl 2>&1 | tee $(BUILD)/logs/route_detailed.log
 	echo $(ROUTE_HASH) > $@
 
 # ------------------------------------------------------------------------------
@@ -169,6 +171,9 @@ $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
 	rm -f $(STAMPS)/eco.* $(STAMPS)/trim.* $(STAMPS)/final.*
 	for round in $$(seq $(ECO_FIRST_ROUND) $(ECO_ROUNDS)); do \
 	  IVY_ECO_ROUND=$$round IVY_ECO_ROUNDS=$(ECO_ROUNDS) $(STAGE_ENV) $(OPENROAD) $(FLOW)/scripts/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_$$round.log; \
+	  output=$$([ $$round -eq $(ECO_ROUNDS) ] && echo eco || echo eco_$$round); \
+	  IVY_DROUTE_INPUT=eco_$${round}_guided IVY_DROUTE_OUTPUT=$$output IVY_DROUTE_LABEL=eco_$$round $(STAGE_ENV) \
+	    $(OPENROAD) $(FLOW)/scripts/droute.tcl 2>&1 | tee $(BUILD)/logs/eco_$${round}_detailed.log; \
 	done
 	echo $(ECO_HASH) > $@
 

@@ -8,7 +8,9 @@ source [file join [file dirname [info script]] settings.tcl]
 # ECO_ROUNDS): round 1 starts from the routed block and each later round from
 # the one before. The last round repairs hold with a wider margin (below).
 # ECO_FIRST_ROUND in the Makefile resumes at a later round from the database
-# that the round before it wrote.
+# that the round before it wrote. A round here ends with the changed nets
+# routed globally (eco_<round>_guided.odb); droute.tcl routes that in detail
+# in a session of its own and writes the round's output.
 set round  $::env(IVY_ECO_ROUND)
 set rounds $::env(IVY_ECO_ROUNDS)
 set eco_input  [expr {$round == 1 ? "route" : "eco_[expr {$round - 1}]"}]
@@ -23,21 +25,6 @@ set reports $build/reports
 set start   [clock seconds]
 
 source $scripts/timing.tcl
-
-proc check_supplies {} {
-  global block
-  set unpowered {}
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-        lappend unpowered [$inst getName]/[[$iterm getMTerm] getName]
-      }
-    }
-  }
-  if {$unpowered ne {}} {
-    error "eco: [llength $unpowered] supply pins on no net: [lrange $unpowered 0 9]"
-  }
-}
 
 # ------------------------------------------------------------------------------
 # Changed nets
@@ -122,10 +109,7 @@ proc route_changes {} {
   set unguided [unguided_nets]
   if {$unguided > 0} { error "eco: $unguided nets without guides after incremental global routing" }
   global_connect
-  detailed_route \
-    -output_drc  $reports/eco_${::round}_drc.rpt \
-    -output_maze $build/logs/eco_${::round}_maze.log \
-    -verbose 1
+  save_stage eco_${::round}_guided
 }
 
 # ------------------------------------------------------------------------------
@@ -532,22 +516,3 @@ read_extracted_spef $before_spef
 # stage mends what the route leaves under its floor.
 repair 20 [expr {$round == $rounds ? 12 : 5}] 3
 route_changes
-
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} continue
-  if {[$net getWire] eq "NULL"} { incr unrouted }
-}
-save_stage $eco_output
-
-if {$unrouted > 0} { error "eco: $unrouted signal nets without wires" }
-check_supplies
-
-# ------------------------------------------------------------------------------
-# Timing after the change
-# ------------------------------------------------------------------------------
-read_extracted $build/eco_${round}_after.spef
-timing_summary eco
-puts [format "eco  extracted: %d slew and %d load violations" \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-report_design_area

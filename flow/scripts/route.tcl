@@ -1,5 +1,5 @@
 # ==============================================================================
-# route.tcl : global route, antenna repair and detailed route
+# route.tcl : global route, repair and antenna repair (detailed route: droute.tcl)
 # ==============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -50,7 +50,6 @@ global_connect
 
 estimate_parasitics -global_routing
 timing_summary repaired
-save_stage groute
 
 # ------------------------------------------------------------------------------
 # Antennas
@@ -61,25 +60,13 @@ check_antennas -report_file $reports/route_antennas_global.txt
 repair_antennas -iterations 5 -ratio_margin 30
 
 # ------------------------------------------------------------------------------
-# Detailed route
+# Hand-over to detailed routing
 # ------------------------------------------------------------------------------
-detailed_route \
-  -output_drc      $reports/route_drc.rpt \
-  -output_maze     $build/logs/route_maze.log \
-  -verbose 1
-
-check_antennas -report_file $reports/route_antennas.txt
-
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} continue
-  if {[$net getWire] eq "NULL"} { incr unrouted }
-}
-puts "route  $unrouted signal nets without wires"
-
-save_stage route
-
-# Global-route parasitics still; final.tcl times the extracted wires
-estimate_parasitics -global_routing
-timing_summary detailed
-report_design_area
+# Detailed routing runs in a session of its own from the saved database
+# (droute.tcl). Run in this session, after global routing and repair, it did
+# not repeat: the landing runs land10 and land11 wrote identical groute
+# databases (same DEF, same guides, same preferred access points) and routed
+# them differently from the first pass on (12,386 against 12,389 violations
+# at 30%), while two sessions that each read land11's groute.odb agreed
+# (runs/closure_9.rst, section 1).
+save_stage groute
