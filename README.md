@@ -218,12 +218,15 @@ The known weaknesses are these:
   landing run `land10` and the `.ci/run` runs at e45c4fe and 9d9153b wrote
   byte-identical placement databases (`runs/closure_7.rst`, section 5),
   and `land11` wrote the same placement and tree databases again. The
-  route stage does not repeat: from those, `land10` and `land11` wrote
-  different global-route and routed databases, with the same timing after
-  global-route repair but different extractions (setup -71.9 and -71.7 ps,
-  TNS -11,797.6 and -10,872.3 ps), so each landing run's ECO stage starts
-  from a routed block of its own (`runs/closure_8.rst`, section 3). Which
-  step differs was not found. The trim stage gave the same 206 swaps
+  route stage did not repeat: from those, `land10` and `land11` wrote
+  global-route databases with the same DEF and guides, and their detailed
+  routes, run in the session that had routed globally and repaired,
+  parted in the first pass (`runs/closure_8.rst`, section 3). Three new
+  sessions that read either database routed it identically, so commit
+  e9d6852 runs each detailed route (route stage and ECO rounds) in a
+  session of its own from the saved database; the landing run `land14`
+  and a second build of its tree database (run `shadow`) then wrote
+  byte-identical routed databases (`runs/closure_9.rst`, section 1). The trim stage gave the same 206 swaps
   twice from one database (runs `t1` and `t1b`).
 - Two mutants survive within the bars (30 of 30, 18 of 20). Both only write
   or read the banks while the core reset's clear runs, which no port can
