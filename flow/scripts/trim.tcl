@@ -121,6 +121,7 @@ proc flavour_of {inst} {
 # step that moved it
 proc swap_to {inst flavour step} {
   global original swap_step
+  if {[$inst isDoNotTouch]} { return 0 }
   set parts [flavour_of $inst]
   if {$parts eq {}} { return 0 }
   lassign $parts base current
@@ -368,10 +369,15 @@ proc launch_buffers {path} {
   return [clock_ancestors [get_pins [$instance getName]/[[$clock getMTerm] getName]]]
 }
 # The lowest of the buffers, leaf first, that is not yet of the flavour nor
-# swapped by this stage, if no buffer with more than 256 sinks lies below it
+# swapped by this stage, if no buffer with more than 256 sinks lies below it.
+# The clock gates on the way are dont-touch (settings.tcl) and are passed
+# over: in the landing run of commit e9d6852 the hold clock step chose the
+# gate u_core.u_stash.g_entry[18].u_clock_gate.u_icg above a capture
+# register, and swapMaster stopped the stage on ODB-0368.
 proc first_swappable {buffers flavour} {
   global swap_step
   foreach inst $buffers {
+    if {[$inst isDoNotTouch]} continue
     set parts [flavour_of $inst]
     if {$parts eq {} || [lindex $parts 1] eq $flavour} continue
     if {[dict exists $swap_step [$inst getName]]} continue
