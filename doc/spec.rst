@@ -824,9 +824,11 @@ The tree is built in the following order.
    or re-flavour the gate and move its registers after balancing. The flag
    is lifted for repair_design and hold repair, which must be able to
    buffer the gates' enable and scan-enable pins.
-8. After routing, the ECO stage makes a BUFx24 of any leaf still above 50 ps
-   at SS on extracted wires (55 ps before commit 8192253), and splits a
-   BUFx24 leaf that is still over.
+8. After routing, the ECO stage takes out each of the tree stage's delay
+   buffers whose sinks all arrive more than 72 ps after the earliest sink at
+   SS on extracted wires, makes a BUFx24 of any leaf still above 50 ps at
+   SS (55 ps before commit 8192253), and splits a BUFx24 leaf that is still
+   over.
 9. On the last route's extraction, the trim stage changes threshold voltage
    only, which needs no new route: while the sinks spread over more than 72
    ps at SS, each tree buffer whose sinks all arrive more than 72 ps after
@@ -840,7 +842,9 @@ The tree is built in the following order.
    swap on a hold path left under 1 ps at either corner, after the data
    cells have been slowed, is undone. A hold path still under 1 ps with
    no cell left to slow (a scan hop) takes an earlier capture clock (SLVT
-   on the lowest buffer above its register).
+   on the lowest buffer above its register). Clock gates keep their cells
+   through the trim (step 7): a clock step passes over them to the next
+   buffer up.
 
 Scan uses eight ``clk_core`` chains and one ``clk_reg`` chain, stitched by
 location after placement. Chain k runs from ``scan_in[k]`` to
