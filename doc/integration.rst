@@ -15,7 +15,9 @@ The block is not signed off. These notes describe the block of release
 signoff`` from a clean checkout at commit e8edb12. Later landing runs
 (``land9`` at commit 1902eb0, ``land11`` at commit 896ee45) built newer
 blocks on the same outline, pins and grid; none is signed off or released,
-and their figures are in the repository's status table. Release 1.1's release
+and their figures are in the repository's status table. The landing run
+``land14`` (commit e9d6852) stopped in the trim stage and built no final
+block. Release 1.1's release
 run (*Release 1.1 run*) ended SIGNOFF FAIL on slack and on the stale pending
 row of the check electrical. The whole sign-off of run ``land6``
 ended SIGNOFF FAIL with 26 checks passed. The check electrical failed only
@@ -583,6 +585,8 @@ The limits below hold for the views on hand.
   is used, and the ``rst_reg_n`` minimum length holds only then.
 * A path's hop count must change only while the path is disabled and its
   flows have aged out (*Ivy-SFT Flow Table: Interface*, section 5).
-* The flow is not exactly repeatable at a fixed thread count, so layout
-  figures hold for their run. Pin and strap positions follow the grid
+* Before commit e9d6852 the flow was not exactly repeatable at a fixed
+  thread count, so the layout figures of release 1.1 hold for its run.
+  Since then two builds at 8 threads wrote the same routed and ECO
+  databases. Pin and strap positions follow the grid
   re-placement, and the LEF of the delivered layout is the reference.

@@ -96,3 +96,10 @@ t3,trim,0.5,0.0,-1.8,,,,closure_8.rst
 p12,eco,-21.4,-27.9,-9.7,,0,,closure_8.rst
 p12,trim,2.3,0.0,-0.7,,,8514.6,closure_8.rst
 t5,trim,2.3,0.0,1.4,,,,closure_8.rst
+cts_rtl7_land14,cts,16.6,0.0,4.2,,,,closure_9.rst
+groute_rtl7_land14,groute,-87.4,-5272.5,-7.1,0,,,closure_9.rst
+route_rtl7_land14,route,-71.4,-9195.8,-8.1,0,0,,closure_9.rst
+eco_round1_rtl7_land14,eco,-23.0,-154.9,-28.1,,0,,closure_9.rst
+eco_rtl7_land14,eco,-14.9,-14.9,-26.4,,0,,closure_9.rst
+p15,trim,3.9,0.0,-9.1,,,,closure_9.rst
+p15,final,3.9,0.0,-9.1,,0,8506.3,closure_9.rst

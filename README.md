@@ -23,60 +23,50 @@ descriptor pins on the north edge and decision pins on the south edge.
 
 ## Status
 
-The design is **not signed off**. The latest landing run is `land11`
-(`runs/closure_8.rst`, section 5): one uninterrupted `make signoff
-RECORD=--record` from a clean checkout at commit **896ee45**, 199 minutes
-at 8 threads, whose whole sign-off ended **SIGNOFF FAIL** on two items:
-slack (setup -11.0 ps at SS on one endpoint, an SRAM read through a parity
-tree into `u_core.u_select.s5_parity_error`; hold -1.8 ps at FF on five
-stash scan-chain endpoints) and clocks (clock-pin slew 63.5 ps at TT on
-five stash registers, against 60 ps). Routing, DRC, LVS, electrical, IR
-drop, power and the goals passed. Of the own checks, the `clk_core` skew
-failed at SS (92.8 ps against 80 ps; 75.8 ps at FF); floorplan, four-state
-simulation, scan shift, SLVT share, power share and GDS layers passed, and
-every hand-off view was written and read back. The table below gives that
-run's figures.
+The design is **not signed off**. This round's landing run `land14`
+(`runs/closure_9.rst`, section 2), one uninterrupted `make signoff
+RECORD=--record` from a clean checkout at commit e9d6852, routed and ran
+both ECO rounds to no router violation and then **stopped in the trim
+stage** on ODB-0368: the trim's hold clock step chose a stash clock gate,
+which the flow keeps dont-touch, as a clock buffer to swap. It produced no
+final block, so it has no sign-off and no own check of a final block.
 
-This round (`runs/closure_8.rst`) was about the ECO stage's detailed
-route, which had stalled in the seventh round's landing run. The last
-round's hold margin went from 15 to 12 ps (commit 8411ea9): the stalled
-round had inserted 1,275 hold buffers for a worst miss of 8.9 ps, and
-with 12 ps both of `land11`'s ECO routes, and the preview run `p11`, ended
-with no marker after 14 iterations. A bounded route with local mends
-(commit 629a00f) was tried and withdrawn before any landing run used it,
-since rerouting a few nets among the wires that stay left markers that
-the router could not clear (section 1). `land11` also showed that the
-route stage does not repeat: from byte-identical tree databases,
-`land10` and `land11` wrote different routed blocks (section 3).
+The last landing run with a final block is still `land11` (commit
+896ee45, `runs/closure_8.rst`, section 5, 199 minutes at 8 threads),
+whose whole sign-off ended **SIGNOFF FAIL** on slack (setup -11.0 ps at
+SS on one endpoint; hold -1.8 ps at FF on five stash scan-chain
+endpoints) and clocks (clock-pin slew 63.5 ps at TT on five stash
+registers); its `clk_core` skew check failed at SS (92.8 ps against 80 ps)
+and its other own checks and every view passed. The table below gives
+that run's figures, with this round's preview `p15` beside them.
 
-After `land11`, the trim stage was changed (commits c61d4a6 and e71f797):
-the clock step swaps one buffer a branch in each pass, an endpoint left
-under zero with no data cell to swap takes a later capture clock or an
-earlier launch clock, and hold undoes clock swaps only after slowing data
-cells. On `p11`'s ECO database (round 2 of 896ee45 on `land10`'s
-round-1 block; not a landing run) it gave setup +2.2 ps at SS, hold
-+2.1 ps at FF and a spread of 79.2 ps at SS (own skew check PASS, 79.2 ps
-at SS and 70.9 ps at FF, run `t1b`); that block's whole sign-off failed
-only on clock-pin slew, 60.4 ps at TT on one stash register (run `t2`),
-which came with the ECO stage's route, not with the trim. On `land11`'s
-own ECO database the same trim (run `t3`, section 7) met setup (+0.5 ps
-at SS) but left hold -1.8 ps at FF on five scan hops with no cell between
-the registers, clock-pin slew 62.8 ps at TT on four pins and a spread of
-87.7 ps at SS. Commit 8192253 therefore strengthens clock leaves from 50
-ps of slew at SS in the ECO stage (was 55). Run `p12` (section 8; not a
-landing run) ran that ECO round and trim on `land10`'s round-1 block: its
-whole sign-off at 8192253 failed only on slack, hold -0.68 ps at FF on one
-scan hop (`u_core.u_stash.entry[3557]` to `entry[1555]`, the hop that
-misses on `land11`'s block too), with setup +2.3 ps at SS, clock-pin slew
-met, and the own skew check passing (76.8 ps at SS, 73.8 ps at FF).
-Commit 7cb6ca8 gives the trim a step for such hops (an earlier capture
-clock): on `p12`'s ECO database (run `t5`, section 9) it took hold at FF
-to +1.4 ps on the flow's extraction, setup and spread unchanged, and that
-block's whole sign-off at 7cb6ca8 gave **SIGNOFF PASS** (29 passed; own
-skew check 76.8 ps at SS, 73.8 ps at FF). It is not a signed-off block:
-it was not built by one uninterrupted `make signoff` from a clean
-checkout, and the other own checks and the views were not run on it. No landing run has built c61d4a6,
-e71f797, 8192253 or 7cb6ca8.
+This round made the flow repeatable (section 1). Detailed routing that
+ran in the session of global routing and repair did not repeat from
+identical guides, and three new sessions that read the saved database
+routed it identically, so commit e9d6852 runs each detailed route (route
+stage and each ECO round) in a session of its own. `land14` and a second
+build from its tree database (run `shadow`) then wrote byte-identical
+routed databases and ECO databases with the same DEF, so the flow now
+rebuilds every stage up to the ECO stage's output to the same DEF at 8
+threads.
+
+Commit 6a11588 makes the trim pass over clock gates (section 3). Since
+the trim does not feed the earlier stages, `land14`'s ECO database is the
+one that a landing run of 6a11588 builds, and run `p15` (a preview in
+`land14`'s clone and build, not a landing run) ran the trim, sign-off and
+own checks at 6a11588 on it: **SIGNOFF FAIL** on slack alone (28 passed;
+hold -9.1 ps at FF on one stash scan hop, `u_core.u_stash.entry[2482]` to
+`entry[3416]`; setup +3.9 ps at SS; clock-pin slew met at 53.4 ps), and
+the own `clk_core` skew check failed at SS (91.3 ps; 70.5 ps at FF);
+floorplan, four-state simulation, scan shift, SLVT share (9.74%), power
+share and GDS layers passed. Both misses come from the tree (section 4):
+the latest sinks sit below delay buffers that the tree stage placed from
+placement estimates, and the hold path's capture register below a split
+leaf on an overloaded gate branch. Commit 0b2a893 takes out, in each ECO
+round, the tree stage's delay buffers whose sinks all arrive more than
+72 ps after the earliest (100.0 to 82.8 ps of spread on `land14`'s ECO
+database); run `p16` previews it on ECO round 2 only (section 5). No
+landing run has built 6a11588 or 0b2a893.
 
 Release 1.1 (`runs/release_1_1.rst`) is still the fifth round's block
 (`land6`, commit e8edb12, SIGNOFF FAIL on setup -11.3 ps); no release has
@@ -100,8 +90,8 @@ the SRAMs are estimates.
 | Sustained throughput | >= 0.85 descriptors per cycle | 0.921; 0.851 across an epoch change | bench `+test=workload`, `+test=epoch_long`, landing run |
 | Latency without contention | <= 10 cycles | 7 cycles | bench `+test=directed` |
 | Placed instances | about 47,000 | 46,402 at placement; sign-off counts 58,529 placed cells in the final block | `place_rtl6_stash24_m7`; sign-off, landing run |
-| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.1 GHz (909 ps) | **-11.0 ps at SS on 1 endpoint: not met**; +89.4 ps at TT, +124.7 ps at FF (run `p12`, not a landing run: +2.3 ps at SS) | sign-off, landing run |
-| Hold, 8 ps | >= 0 | **-1.8 ps at FF on 5 endpoints: not met**; +4.0 ps at SS, +3.5 ps at TT (run `p12`, not a landing run: -0.68 ps at FF on 2 endpoints) | sign-off, landing run |
+| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.1 GHz (909 ps) | **-11.0 ps at SS on 1 endpoint: not met**; +89.4 ps at TT, +124.7 ps at FF (run `p15`, not a landing run: +3.9 ps at SS) | sign-off, landing run |
+| Hold, 8 ps | >= 0 | **-1.8 ps at FF on 5 endpoints: not met**; +4.0 ps at SS, +3.5 ps at TT (run `p15`, not a landing run: -9.1 ps at FF on 1 endpoint) | sign-off, landing run |
 | clk_reg | 200 MHz, asynchronous | met | sign-off, landing run |
 | Scan shift mode | 100 MHz, resets held released | setup met (+664.2 ps at SS); hold as in mode func (**-1.8 ps at FF**) | sign-off, landing run |
 | Port budgets | 410 ps in, 360 ps out, 2.5 ns register port | in the SDC, accepted by sign-off | sign-off, landing run |
@@ -112,8 +102,8 @@ the SRAMs are estimates.
 | Power share of M6 and M7 tracks | <= 30% | 16.95% and 26.36% | `make power-share`, landing run |
 | Power | (recorded) | 111.4 mW at the workload, TT | sign-off, landing run |
 | Static IR drop | <= 3% per rail | 2.11% (14.7 mV) on the worse rail, fed at the M7 supply pins | sign-off, landing run |
-| clk_core skew | <= 80 ps | **92.8 ps at SS: not met**; 75.8 ps at FF (run `p12`, not a landing run: 76.8 ps at SS, 73.8 ps at FF) | `scripts/clock_skew.tcl`, landing run |
-| Clock-pin slew at TT | <= 60 ps | **63.5 ps on 5 pins: not met** (run `p12`, not a landing run: met) | sign-off, landing run |
+| clk_core skew | <= 80 ps | **92.8 ps at SS: not met**; 75.8 ps at FF (run `p15`, not a landing run: 91.3 ps at SS, 70.5 ps at FF) | `scripts/clock_skew.tcl`, landing run |
+| Clock-pin slew at TT | <= 60 ps | **63.5 ps on 5 pins: not met** (run `p15`, not a landing run: 53.4 ps, met) | sign-off, landing run |
 | Data slew | <= 320 ps | met at every corner | sign-off, landing run |
 | SLVT share | <= 32% of instances | 10.59% on the final block | `make slvt-share`, landing run |
 | Global-route overflow, router violations | 0 | 0 and 0 | landing run |
@@ -169,13 +159,19 @@ The known weaknesses are these:
 - The clock-pin slew of the stash's registers is set by the ECO stage's
   last route: `land11` read up to 63.5 ps at TT on five pins, and `p11`'s
   block 63.6 ps at SS before any trim swap. The ECO stage strengthens
-  leaves from 50 ps at SS since commit 8192253, which no landing run has
-  built; run `p12` met the limit with it, at the cost of 40 leaf splits
-  that widened the routed spread to 110.1 ps before the trim.
+  leaves from 50 ps at SS since commit 8192253: run `p12` met the limit
+  with it, at the cost of 40 leaf splits that widened the routed spread
+  to 110.1 ps before the trim, and `land14`'s ECO stage (66 splits over
+  its two rounds) gave 53.4 ps at TT in run `p15`.
 - Hold at FF on the stash's scan hop `entry[3557]/QN` to `entry[1555]/SI`
   missed after the trim in `land11` (-1.8 ps, with four others), `t3` and
   `p12` (-0.68 ps): a direct wire with no cell that the trim can slow. The
   ECO stage's hold margin does not carry that hop through the last route.
+  On `land14`'s block the worst hop is `entry[2482]/QN` to `entry[3416]/SI`
+  (-9.1 ps at FF after the trim, run `p15`): the capture register hangs on
+  a split leaf of an overloaded gate branch (a BUFx12f feeding 13 leaves
+  over 70 um) and its clock arrives 64 ps after the launch clock at FF
+  (`runs/closure_9.rst`, section 4).
 - The SRAM clock pins face the die edges, so their buffers stand 6 to 52
   um from the pins.
 - The clk_core tree is balanced on placement estimates. No clock wire
@@ -191,7 +187,11 @@ The known weaknesses are these:
   79.2 ps in run `t1`); the tree itself is still built narrower than it
   routes, and the ECO stage's leaf splits widen it. The clock nets below
   the stash's gates still route up to 2.2 times their extent, in the
-  congested central column (below).
+  congested central column (below). On `land14`'s ECO database the spread
+  was 100.0 ps at SS and the trim left 91.3 ps: the latest sinks sit below
+  delay buffers that the tree stage placed from placement estimates
+  (`runs/closure_9.rst`, section 4). Commit 0b2a893 takes such buffers out
+  in each ECO round; no landing run has built it.
 - Routes detour in the central logic column between the SRAM columns: on
   the routed block of run `land6` the wire beyond 1.3 times each net's
   half-perimeter lies almost all between x = 90 and 240 um, and 706 nets
