@@ -824,11 +824,9 @@ The tree is built in the following order.
    or re-flavour the gate and move its registers after balancing. The flag
    is lifted for repair_design and hold repair, which must be able to
    buffer the gates' enable and scan-enable pins.
-8. After routing, the ECO stage takes out each of the tree stage's delay
-   buffers whose sinks all arrive more than 72 ps after the earliest sink at
-   SS on extracted wires, makes a BUFx24 of any leaf still above 50 ps at
-   SS (55 ps before commit 8192253), and splits a BUFx24 leaf that is still
-   over.
+8. After routing, the ECO stage makes a BUFx24 of any leaf still above 50 ps
+   at SS on extracted wires (55 ps before commit 8192253), and splits a
+   BUFx24 leaf that is still over.
 9. On the last route's extraction, the trim stage changes threshold voltage
    only, which needs no new route: while the sinks spread over more than 72
    ps at SS, each tree buffer whose sinks all arrive more than 72 ps after

@@ -158,6 +158,12 @@ scan shift (9 chains), SLVT share (9.74%), power share (M6 16.95%, M7
     clock_skew  slow min  427.6 ps  max  518.9 ps  skew   91.3 ps  sinks 8729 of 8729  FAIL, limit 80 ps
     clock_skew  fast min  260.2 ps  max  330.7 ps  skew   70.5 ps  sinks 8729 of 8729  PASS, limit 80 ps
 
+The views were written and read back (steps views and views-check
+passed), and ``make signoff`` ended after 50 minutes with::
+
+    failed steps: signoff own-checks
+    signoff: 4 passed, 2 failed
+
 4. What the ECO stage leaves in ``land14``'s tree
 -------------------------------------------------
 
@@ -208,4 +214,23 @@ round 2 did::
     timing  re-read 2    8.5 min  setup WNS    20.1 ps TNS       0.0 ps (slow)   166.5 ps (fast)  hold WNS     1.1 ps (slow)   -11.6 ps TNS    -34.5 ps (fast)
     eco  4982 nets changed
 
-The rest of the run had not ended when this record was written.
+The changed nets routed slower than their estimate. On extraction after
+the route, setup at SS read -36.9 ps where ``land14``'s round 2 read
+-14.9 ps, hold at FF -28.7 ps (-26.4 ps), and the trim started from a
+spread of 99.8 ps at SS (100.0 ps in ``land14``), the latest sink at
+528.1 ps::
+
+    timing  eco_2       33.9 min  setup WNS   -36.9 ps TNS     -57.1 ps (slow)   162.2 ps (fast)  hold WNS   -15.8 ps (slow)   -28.7 ps TNS   -119.4 ps (fast)
+    trim  clock pass 1: spread 99.8 ps at SS, 5 late buffers to SLVT, 50 early buffers to RVT
+    trim  clock pass 3: spread 91.0 ps at SS, 0 late buffers to SLVT, 0 early buffers to RVT
+    trim  hold clock pass 1 undone: setup and hold -10.5 8.8 -16.3 ps against -10.5 8.8 -19.6 ps
+    timing  trimmed     16.6 min  setup WNS   -10.5 ps TNS     -10.5 ps (slow)   164.5 ps (fast)  hold WNS     8.8 ps (slow)   -19.6 ps TNS    -27.7 ps (fast)
+
+Against ``p15`` (setup +3.9 ps, hold -9.1 ps at FF, spread 91.3 ps after
+the trim) the change made setup and hold worse and left the spread where
+it was: taking the buffers out gained 17 ps of spread on the estimate and
+none once routed. The change is withdrawn (the commit after 0b2a893
+restores the ECO stage of 6a11588). The trim's hold clock step also undid
+a swap that took hold at FF from -19.6 to -16.3 ps, since it undoes any
+swap after which setup is under zero, even where setup was under zero
+before it; that rule is listed, not changed.

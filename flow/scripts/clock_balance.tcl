@@ -390,45 +390,6 @@ proc delay_early {rounds} {
   measure_sinks
 }
 
-# After routing, a delay buffer of the tree stage (clkbuf_cts_delay_*) whose
-# sinks all arrive more than the window after the earliest sink at SS, on the
-# routed block's extraction, is taken out, and its loads join its input net.
-# The tree stage placed those buffers from placement estimates. On the ECO
-# database of the landing run of commit e9d6852 (spread 100.0 ps at SS), the
-# latest sink, u_core.u_stash.entry[3049] at 527.7 ps, lay below three of
-# them: clkbuf_cts_delay_106 and _95 ahead of its clock gate (66.0 and 20.5
-# ps) and clkbuf_cts_delay_244, a BUFx4f feeding four of the gate's leaves
-# (46.4 ps).
-proc remove_late_delays {window} {
-  global node_min sorted_arrivals
-  measure_sinks
-  set early [lindex $sorted_arrivals 0]
-  set removed {}
-  foreach inst [tree_nodes] {
-    if {![string match clkbuf_cts_delay_* [$inst getName]]} continue
-    if {$node_min($inst) - $early <= $window} continue
-    lappend removed [list $inst [$inst getName] [expr {($node_min($inst) - $early) * 1e12}]]
-  }
-  foreach item $removed {
-    lassign $item inst name after
-    set input  [clock_input $inst]
-    set upper  [$input getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      $iterm disconnect
-      $iterm connect $upper
-    }
-    $input disconnect
-    [$inst findITerm Y] disconnect
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    puts [format "balance  delay %s taken out: sinks %.1f ps or more after the earliest" $name $after]
-  }
-  puts [format "balance  %d late delay buffers taken out, beyond %.1f ps" [llength $removed] [expr {$window * 1e12}]]
-  return [llength $removed]
-}
-
 # ------------------------------------------------------------------------------
 # Shared trunk
 # ------------------------------------------------------------------------------

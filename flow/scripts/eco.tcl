@@ -444,11 +444,6 @@ set clock_stage      eco_$round
 set clock_parasitics {}
 set clock_edit_begin {}
 set clock_edit_end   {}
-# Delay buffers of the tree stage whose sinks all routed late go first
-# (clock_balance.tcl), on the extraction, ahead of the leaf limit.
-remove_late_delays 72e-12
-estimate_parasitics -placement
-read_extracted_spef $before_spef
 strengthen_leaves 50.0
 
 # ------------------------------------------------------------------------------

@@ -62,11 +62,13 @@ floorplan, four-state simulation, scan shift, SLVT share (9.74%), power
 share and GDS layers passed. Both misses come from the tree (section 4):
 the latest sinks sit below delay buffers that the tree stage placed from
 placement estimates, and the hold path's capture register below a split
-leaf on an overloaded gate branch. Commit 0b2a893 takes out, in each ECO
-round, the tree stage's delay buffers whose sinks all arrive more than
+leaf on an overloaded gate branch. Commit 0b2a893 took out, in each ECO
+round, the tree stage's delay buffers whose sinks all arrived more than
 72 ps after the earliest (100.0 to 82.8 ps of spread on `land14`'s ECO
-database); run `p16` previews it on ECO round 2 only (section 5). No
-landing run has built 6a11588 or 0b2a893.
+database with the changed nets estimated); previewed on ECO round 2 (run
+`p16`, section 5), the route gave that back (99.8 ps) and setup and hold
+came out worse (-10.5 ps and -19.6 ps after the trim), so it is
+withdrawn. No landing run has built 6a11588.
 
 Release 1.1 (`runs/release_1_1.rst`) is still the fifth round's block
 (`land6`, commit e8edb12, SIGNOFF FAIL on setup -11.3 ps); no release has
@@ -190,8 +192,9 @@ The known weaknesses are these:
   congested central column (below). On `land14`'s ECO database the spread
   was 100.0 ps at SS and the trim left 91.3 ps: the latest sinks sit below
   delay buffers that the tree stage placed from placement estimates
-  (`runs/closure_9.rst`, section 4). Commit 0b2a893 takes such buffers out
-  in each ECO round; no landing run has built it.
+  (`runs/closure_9.rst`, section 4). Taking those buffers out in the ECO
+  stage (commit 0b2a893, withdrawn) gained nothing once routed (run `p16`,
+  section 5).
 - Routes detour in the central logic column between the SRAM columns: on
   the routed block of run `land6` the wire beyond 1.3 times each net's
   half-perimeter lies almost all between x = 90 and 240 um, and 706 nets
