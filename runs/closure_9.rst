@@ -226,6 +226,17 @@ spread of 99.8 ps at SS (100.0 ps in ``land14``), the latest sink at
     trim  hold clock pass 1 undone: setup and hold -10.5 8.8 -16.3 ps against -10.5 8.8 -19.6 ps
     timing  trimmed     16.6 min  setup WNS   -10.5 ps TNS     -10.5 ps (slow)   164.5 ps (fast)  hold WNS     8.8 ps (slow)   -19.6 ps TNS    -27.7 ps (fast)
 
+Its whole sign-off, at 0b2a893::
+
+    SIGNOFF FAIL ivy_sft (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    setup/func/SS: -0.010453 ns (at least 0), u_core.u_way_t0_w1.u_key_bank.u_ram/rd_out[91] to u_core.u_select.s5_parity_error$_DFF_P_/D; 1 of 18955 endpoints miss
+    hold/func/TT: -0.007394 ns (at least 0), u_core.u_stash.entry[2482]$_DFF_P_/QN to u_core.u_stash.entry[3416]$_DFF_P_/SI; 1 of 18953 endpoints miss
+    hold/func/FF: -0.019557 ns, the same path
+
+Clock-pin slew was met (53.0 ps at TT). The run was stopped after its
+sign-off, so its own checks and views did not run.
+
 Against ``p15`` (setup +3.9 ps, hold -9.1 ps at FF, spread 91.3 ps after
 the trim) the change made setup and hold worse and left the spread where
 it was: taking the buffers out gained 17 ps of spread on the estimate and
@@ -234,3 +245,8 @@ restores the ECO stage of 6a11588). The trim's hold clock step also undid
 a swap that took hold at FF from -19.6 to -16.3 ps, since it undoes any
 swap after which setup is under zero, even where setup was under zero
 before it; that rule is listed, not changed.
+
+A second preview of 0b2a893 on both ECO rounds from ``land14``'s routed
+database (run ``p17``, cores 8 to 14), which would have been the block of
+a landing run of 0b2a893, took out 17 delay buffers in round 1 and was
+stopped during that round's detailed route once the change was withdrawn.

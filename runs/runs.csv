@@ -103,3 +103,5 @@ eco_round1_rtl7_land14,eco,-23.0,-154.9,-28.1,,0,,closure_9.rst
 eco_rtl7_land14,eco,-14.9,-14.9,-26.4,,0,,closure_9.rst
 p15,trim,3.9,0.0,-9.1,,,,closure_9.rst
 p15,final,3.9,0.0,-9.1,,0,8506.3,closure_9.rst
+p16,eco,-36.9,-57.1,-28.7,,0,,closure_9.rst
+p16,trim,-10.5,-10.5,-19.6,,,,closure_9.rst

@@ -40,7 +40,8 @@ registers); its `clk_core` skew check failed at SS (92.8 ps against 80 ps)
 and its other own checks and every view passed. The table below gives
 that run's figures, with this round's preview `p15` beside them.
 
-This round made the flow repeatable (section 1). Detailed routing that
+This round made the flow repeatable (`runs/closure_9.rst`, section 1).
+Detailed routing that
 ran in the session of global routing and repair did not repeat from
 identical guides, and three new sessions that read the saved database
 routed it identically, so commit e9d6852 runs each detailed route (route
