@@ -27,7 +27,9 @@
 #   5. hold left by the route: the data cells of a hold path still under
 #      the floor go one threshold step slower where their setup slack at SS
 #      allows it; clock swaps on a hold path still under the floor are
-#      undone last, and step 5 runs again.
+#      undone last, and step 5 runs again; a path still under the floor
+#      then takes an earlier capture clock or a later launch clock, on
+#      buffers that the two clock paths do not share.
 # Every step reads the extraction again after its swaps, so that each is
 # judged on the routed wires. Wires, placement and every other cell stay as
 # they are.
@@ -530,34 +532,67 @@ undo_for_hold
 slow_for_hold
 
 # A hold path still under the floor with no cell left to slow (a scan hop from
-# one register's output straight to the next one's scan input) takes an
-# earlier capture clock: the lowest buffer above its capture register, its
-# leaf first, with at most 256 sinks below it takes SLVT, one a pass. A pass
-# that leaves setup at SS under zero or hold at either corner worse is
-# undone, and ends the step.
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set chosen {}
+# one register's output straight to the next one's scan input) is mended by
+# its clocks, one buffer a path in each pass: the lowest buffer above the
+# capture register that the launch clock does not pass through takes SLVT,
+# and where none is left, the lowest buffer above the launching register
+# that the capture clock does not pass through goes one threshold step
+# slower. Both keep the limit of 256 sinks below the buffer. A buffer shared
+# by the two clock paths moves both arrivals and mends nothing: in run p15
+# the hop u_core.u_stash.entry[2482]/QN to entry[3416]/SI stood at -9.1 ps
+# at FF with every buffer of its own capture branch in SLVT already, and the
+# last pass swapped a buffer above the stash clock gate, common to both.
+# A pass is undone, and ends the step, where it leaves setup at SS under
+# zero and worse than before, or hold at either corner under the floor and
+# worse than before.
+proc own_buffers {buffers others} {
+  set own {}
+  foreach inst $buffers {
+    if {$inst ni $others} { lappend own $inst }
+  }
+  return $own
+}
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set chosen [dict create]
   set short 0
   foreach scene {slow fast} {
     set paths [find_timing_paths -path_delay min -scenes $scene -group_path_count 50 \
                  -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$hold_floor * 1e-12}]]]
     incr short [llength $paths]
     foreach path $paths {
-      set inst [first_swappable [capture_clock_buffers $path] SL]
-      if {$inst ne {}} { lappend chosen $inst }
+      set capture [capture_clock_buffers $path]
+      set launch  [launch_buffers $path]
+      set inst [first_swappable [own_buffers $capture $launch] SL]
+      if {$inst ne {}} {
+        dict set chosen $inst SL
+        continue
+      }
+      set inst [first_swappable [own_buffers $launch $capture] R]
+      if {$inst ne {}} { dict set chosen $inst [slower_flavour [lindex [flavour_of $inst] 1]] }
     }
   }
   if {$short == 0} break
   set before [list [worst_setup] [worst_hold slow] [worst_hold fast]]
-  set swapped 0
-  set chosen [lsort -unique $chosen]
-  foreach inst $chosen { incr swapped [swap_to $inst SL hold_clock] }
-  puts [format "trim  hold clock pass %d: %d paths under %.1f ps, %d capture clock buffers to SLVT" $pass $short $hold_floor $swapped]
-  if {$swapped == 0} break
+  set earlier 0
+  set later 0
+  dict for {inst flavour} $chosen {
+    if {$flavour eq "SL"} {
+      incr earlier [swap_to $inst SL hold_clock]
+    } else {
+      incr later [swap_to $inst $flavour hold_launch]
+    }
+  }
+  puts [format "trim  hold clock pass %d: %d paths under %.1f ps, %d capture clock buffers to SLVT, %d launch clock buffers one step slower" \
+    $pass $short $hold_floor $earlier $later]
+  if {$earlier + $later == 0} break
   reread
   set after [list [worst_setup] [worst_hold slow] [worst_hold fast]]
-  if {[lindex $after 0] < 0 || [lindex $after 1] < [lindex $before 1] || [lindex $after 2] < [lindex $before 2]} {
-    foreach inst $chosen { undo_swap $inst }
+  set worse [expr {[lindex $after 0] < 0 && [lindex $after 0] < [lindex $before 0]}]
+  foreach index {1 2} {
+    if {[lindex $after $index] < $hold_floor && [lindex $after $index] < [lindex $before $index]} { set worse 1 }
+  }
+  if {$worse} {
+    foreach inst [dict keys $chosen] { undo_swap $inst }
     reread
     puts "trim  hold clock pass $pass undone: setup and hold [format {%.1f %.1f %.1f} {*}$after] ps against [format {%.1f %.1f %.1f} {*}$before] ps"
     break
