@@ -55,6 +55,15 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# The clock gates stay dont-touch (settings.tcl), and odb refuses to swap a
+# dont-touch cell, so the flag is lifted for the swap alone.
+proc swap_master {inst master} {
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $master
+  $inst setDoNotTouch $kept
+}
+
 # ------------------------------------------------------------------------------
 # The swaps, applied to the routed database
 # ------------------------------------------------------------------------------
@@ -76,7 +85,7 @@ if {[info exists ::env(IVY_TRIM_APPLY)]} {
     set inst [$block findInst $name]
     set master [[ord::get_db] findMaster $master_name]
     if {$inst eq "NULL" || $master eq "NULL"} { error "trim: cannot swap $name to $master_name" }
-    $inst swapMaster $master
+    swap_master $inst $master
     incr applied
   }
   close $stream
@@ -121,9 +130,14 @@ proc flavour_of {inst} {
 
 # Swaps a cell to the given flavour and remembers its first master and the
 # step that moved it
+proc swappable {inst} {
+  return [expr {![$inst isDoNotTouch] || ($::gates_free && [string match ICG* [[$inst getMaster] getName]])}]
+}
+set gates_free 0
+
 proc swap_to {inst flavour step} {
   global original swap_step
-  if {[$inst isDoNotTouch]} { return 0 }
+  if {![swappable $inst]} { return 0 }
   set parts [flavour_of $inst]
   if {$parts eq {}} { return 0 }
   lassign $parts base current
@@ -133,7 +147,7 @@ proc swap_to {inst flavour step} {
   set name [$inst getName]
   if {![dict exists $original $name]} { dict set original $name [[$inst getMaster] getName] }
   dict set swap_step $name $step
-  $inst swapMaster $twin
+  swap_master $inst $twin
   return 1
 }
 
@@ -141,7 +155,7 @@ proc undo_swap {inst} {
   global original swap_step
   set name [$inst getName]
   if {![dict exists $original $name]} { return 0 }
-  $inst swapMaster [[ord::get_db] findMaster [dict get $original $name]]
+  swap_master $inst [[ord::get_db] findMaster [dict get $original $name]]
   dict unset original $name
   dict unset swap_step $name
   return 1
@@ -373,13 +387,13 @@ proc launch_buffers {path} {
 # The lowest of the buffers, leaf first, that is not yet of the flavour nor
 # swapped by this stage, if no buffer with more than 256 sinks lies below it.
 # The clock gates on the way are dont-touch (settings.tcl) and are passed
-# over: in the landing run of commit e9d6852 the hold clock step chose the
-# gate u_core.u_stash.g_entry[18].u_clock_gate.u_icg above a capture
-# register, and swapMaster stopped the stage on ODB-0368.
+# over outside the hold clock step (step 5): in the landing run of commit
+# e9d6852 that step chose the gate u_core.u_stash.g_entry[18].u_clock_gate.u_icg
+# above a capture register, and swapMaster stopped the stage on ODB-0368.
 proc first_swappable {buffers flavour} {
   global swap_step
   foreach inst $buffers {
-    if {[$inst isDoNotTouch]} continue
+    if {![swappable $inst]} continue
     set parts [flavour_of $inst]
     if {$parts eq {} || [lindex $parts 1] eq $flavour} continue
     if {[dict exists $swap_step [$inst getName]]} continue
@@ -542,6 +556,11 @@ slow_for_hold
 # the hop u_core.u_stash.entry[2482]/QN to entry[3416]/SI stood at -9.1 ps
 # at FF with every buffer of its own capture branch in SLVT already, and the
 # last pass swapped a buffer above the stash clock gate, common to both.
+# The clock gates on the two branches count as buffers here. Their flavour
+# changes neither footprint nor function, and on run p18's trimmed block the
+# capture branch's gate u_core.u_stash.g_entry[18].u_clock_gate.u_icg in
+# SLVT took that hop from -0.8 to +1.2 ps at FF (run h1), where the next
+# launch buffer up had put hold at SS at -7.2 ps and was undone.
 # A pass is undone, and ends the step, where it leaves setup at SS under
 # zero and worse than before, or hold at either corner under the floor and
 # worse than before.
@@ -552,7 +571,8 @@ proc own_buffers {buffers others} {
   }
   return $own
 }
-for {set pass 1} {$pass <= 6} {incr pass} {
+set gates_free 1
+for {set pass 1} {$pass <= 8} {incr pass} {
   set chosen [dict create]
   set short 0
   foreach scene {slow fast} {
