@@ -14,8 +14,8 @@
 # one for another needs no new route. This stage therefore reads the final
 # route's own extraction and, with swaps only:
 #   1. clock tree: buffers all of whose sinks arrive late take SLVT, and
-#      buffers (not leaves) all of whose sinks arrive early take RVT,
-#      until the spread at SS is within the goal;
+#      buffers all of whose sinks arrive early take RVT (leaves one step
+#      slower), until the spread at SS is within the goal;
 #   2. data slew: the driver of every net with a load over the limit at any
 #      corner takes its SLVT twin;
 #   3. setup: the cells on the worst path of each endpoint under the margin
@@ -128,6 +128,10 @@ proc flavour_of {inst} {
   return {}
 }
 
+proc slower_flavour {flavour} {
+  return [dict get {SL L L R R {}} $flavour]
+}
+
 # Swaps a cell to the given flavour and remembers its first master and the
 # step that moved it
 proc swappable {inst} {
@@ -205,9 +209,17 @@ proc clock_ancestors {pin} {
 # The sinks' arrivals at SS (clock_balance.tcl) give each tree buffer the
 # earliest and latest sink below it. A buffer whose every sink lies above
 # the earliest arrival plus the goal takes SLVT; one whose every sink lies
-# below the latest arrival less the goal takes RVT, leaves excepted, since
-# a leaf's drive sets its sinks' clock-pin slew. A swapped buffer is not
-# swapped back the other way in a later pass.
+# below the latest arrival less the goal takes RVT, and a leaf one threshold
+# step only, since its drive sets its sinks' clock-pin slew (the next step
+# gives a leaf back where a register goes over the limit). SRAM leaves keep
+# their flavour. A swapped buffer is not swapped again in a later pass.
+#
+# With leaves left out, the clock step stopped at 91.3 ps in run p19 (the
+# trim of commit 4f6c122 on the ECO database of the landing run of commit
+# e9d6852), where 45 leaves held every sink below 446.9 ps. On its trimmed
+# block, those leaves one step slower took the spread to 79.5 ps at SS,
+# with setup, hold and the worst register clock-pin slew (55.8 ps at SS)
+# unchanged (runs h2 and h3).
 proc leaf_buffer {inst} {
   set output [$inst findITerm Y]
   if {$output eq "NULL"} { return 1 }
@@ -216,6 +228,13 @@ proc leaf_buffer {inst} {
     set load [$iterm getInst]
     if {[clock_input $load] eq "NULL" || [$load isBlock] || [[$load getMaster] isSequential]} { return 1 }
     if {![is_buffer $load] && ![string match INV* [[$load getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+proc drives_block {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getInst] isBlock]} { return 1 }
   }
   return 0
 }
@@ -234,20 +253,25 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     if {$node_min($inst) > $early + $spread_goal} {
       if {[dict exists $swap_step $name] && [dict get $swap_step $name] eq "clock_slow"} continue
       dict set chosen $inst SL
-    } elseif {$node_max($inst) < $late - $spread_goal && ![leaf_buffer $inst]} {
-      if {[dict exists $swap_step $name] && [dict get $swap_step $name] eq "clock_fast"} continue
-      dict set chosen $inst R
+    } elseif {$node_max($inst) < $late - $spread_goal} {
+      if {[dict exists $swap_step $name]} continue
+      if {![leaf_buffer $inst]} {
+        dict set chosen $inst R
+      } elseif {![drives_block $inst]} {
+        set target [slower_flavour [lindex [flavour_of $inst] 1]]
+        if {$target ne {}} { dict set chosen $inst $target }
+      }
     }
   }
   # One buffer a branch in each pass: a buffer whose parent is chosen the
   # same way waits, so that the shifts do not add up along a branch.
   dict for {inst flavour} $chosen {
     set parent $node_parent($inst)
-    if {$parent ne "NULL" && [dict exists $chosen $parent] && [dict get $chosen $parent] eq $flavour} continue
+    if {$parent ne "NULL" && [dict exists $chosen $parent] && ([dict get $chosen $parent] eq "SL") == ($flavour eq "SL")} continue
     if {$flavour eq "SL"} {
       incr faster [swap_to $inst SL clock_fast]
     } else {
-      incr slower [swap_to $inst R clock_slow]
+      incr slower [swap_to $inst $flavour clock_slow]
     }
   }
   puts [format "trim  clock pass %d: spread %.1f ps at SS, %d late buffers to SLVT, %d early buffers to RVT" \
@@ -489,9 +513,6 @@ undo_for_hold
 # the cell at SS exceeds the guard, so that setup keeps its margin. Clock
 # cells are left alone.
 set hold_setup_guard 40.0
-proc slower_flavour {flavour} {
-  return [dict get {SL L L R R {}} $flavour]
-}
 proc slow_for_hold {} {
   global hold_floor hold_setup_guard
   for {set pass 1} {$pass <= 4} {incr pass} {
