@@ -74,13 +74,15 @@ cts route eco trim final:
 	$(FLOW) $@
 
 # Only SIGNOFF PASS passes, so that an open run leaves make signoff failed.
+# The verdict line goes on with the design's name and counts, so its start
+# is matched.
 # make signoff RECORD=--record renews runs/signoff.csv.
 RECORD ?=
 
 signoff-run: final
 	mkdir -p build/signoff
 	$(SIGNOFF) $(RECORD) 2>&1 | tee build/signoff/ivy_sft.log
-	tail -1 build/signoff/ivy_sft.log | grep -qx 'SIGNOFF PASS'
+	tail -1 build/signoff/ivy_sft.log | grep -qE '^SIGNOFF PASS( |$$)'
 
 # -k, so that one failing check does not hide the others
 final-checks: final
