@@ -105,3 +105,7 @@ p15,trim,3.9,0.0,-9.1,,,,closure_9.rst
 p15,final,3.9,0.0,-9.1,,0,8506.3,closure_9.rst
 p16,eco,-36.9,-57.1,-28.7,,0,,closure_9.rst
 p16,trim,-10.5,-10.5,-19.6,,,,closure_9.rst
+p18,trim,3.9,0.0,-0.8,,,,closure_10.rst
+p18,final,3.9,0.0,-0.8,,0,8506.3,closure_10.rst
+p19,trim,3.9,0.0,1.2,,,,closure_10.rst
+p19,final,3.9,0.0,1.2,,0,8506.3,closure_10.rst
