@@ -383,9 +383,13 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 # An endpoint still under zero whose path has no cell left to swap takes a
 # later clock: the buffers above its register's leaf with at most 256 sinks
 # below them take their RVT twins, the lowest first, one a pass; where none
-# is left, the launching register's clock buffers take SLVT the same way. A pass that
-# leaves setup at SS or hold at either corner worse is undone, and ends the
-# step.
+# is left, the launching register's clock buffers take SLVT the same way. A
+# pass that leaves setup at SS worse is undone, and ends the step. Hold is
+# left to steps 4 and 5, which slow data cells first and undo a clock swap
+# only where that fails. Judged on hold as well, the third pass in run p20
+# (setup -5.5 to -0.2 ps, hold at SS -6.7 to -10.3 ps) was undone and the
+# trim ended at -5.5 ps of setup, where those steps had taken hold at SS from
+# -6.7 to +5.6 ps on the data cells alone.
 # The clock buffers above a path's capture register, its leaf first
 proc capture_clock_buffers {path} {
   set point [get_property $path endpoint]
@@ -448,12 +452,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   if {$swapped == 0} break
   reread
   set after [list [worst_setup] [worst_hold slow] [worst_hold fast]]
-  set worse 0
-  foreach b $before a $after floor [list -inf $hold_floor $hold_floor] {
-    if {$a < $b && $a < max($floor, 0)} { set worse 1 }
-  }
-  if {[lindex $after 0] < [lindex $before 0]} { set worse 1 }
-  if {$worse} {
+  if {[lindex $after 0] < [lindex $before 0]} {
     foreach inst $chosen { undo_swap $inst }
     reread
     puts "trim  capture pass $pass undone: setup and hold [format {%.1f %.1f %.1f} {*}$after] ps against [format {%.1f %.1f %.1f} {*}$before] ps"
