@@ -10,24 +10,24 @@ a seven-layer stack (M1 to M7), and the chip carries 32 copies of it, one per
 port pipe. Its function, ports and registers are specified in *Ivy-SFT Flow
 Table: Specification* and *Ivy-SFT Flow Table: Interface*.
 
-The block is not signed off. These notes describe the block of release
-1.1, the final block of run ``land6``, built by one uninterrupted ``make
-signoff`` from a clean checkout at commit e8edb12. Later landing runs
-(``land9`` at commit 1902eb0, ``land11`` at commit 896ee45) built newer
-blocks on the same outline, pins and grid; none is signed off or released,
-and their figures are in the repository's status table. The landing run
-``land14`` (commit e9d6852) stopped in the trim stage and built no final
-block. Release 1.1's release
-run (*Release 1.1 run*) ended SIGNOFF FAIL on slack and on the stale pending
-row of the check electrical. The whole sign-off of run ``land6``
-ended SIGNOFF FAIL with 26 checks passed. The check electrical failed only
-because its pending row had nothing left to cover, and slack is open on a
-setup miss at SS (sections 5.4 and 9). A figure measured on a layout is
-given with the name of its run.
+The block passes sign-off but is not fully closed. These notes describe
+the block of release 1.2, the final block of run ``land17``, built by one
+uninterrupted ``make signoff RECORD=--record`` at 8 threads from a clean
+checkout at commit 4f6c122. Its whole sign-off ended SIGNOFF PASS with 29
+checks passed, and the checks frozen, antenna, rebuilt, levels and faults
+do not apply. The release run that follows it is recorded in *Release 1.2
+run*. Of the own checks only the ``clk_core`` skew check fails. Its spread
+is 91.3 ps at SS against the 80-ps target and 70.5 ps at FF (sections 2
+and 9). At commit 4f6c122 ``make signoff`` still compares the whole verdict
+line, so its step summary lists the sign-off step as failed although the
+verdict is SIGNOFF PASS (*Closure, tenth round*, section 3). The previous
+release, 1.1, was the final block of run ``land6`` at commit e8edb12 and
+did not pass sign-off (*Release 1.1 run*). A figure measured on a layout
+is given with the name of its run.
 
 The pin and strap placement follows the grid re-placement (*Power grid
 sizing for the strap-end feed*, section 4), whose power grid the flow still
-builds. The final block of run ``land6`` is floorplanned on the frozen
+builds. The final block of run ``land17`` is floorplanned on the frozen
 outline below and carries the 266 supply shapes of that grid. Its LEF gives
 the pin and strap positions.
 
@@ -38,19 +38,19 @@ Item                            Value                                           
 ==============================  ===============================================  ==========================
 Die                             361.263 x 120.421 um (3:1), fixed at RTL freeze
 Core                            359.100 x 117.720 um at (1.080, 1.080) um
-Layers                          M1 to M7, 879,749 GDS shapes on 39 layers,       ``land6``
+Layers                          M1 to M7, 882,585 GDS shapes on 39 layers,       ``land17``
                                 none above M7
-Signal pins                     335, on M5 (north, south) and M4 (west, east)    ``land6``
-Supply pins                     266 M7 shapes at the strap ends, north and       ``land6``
+Signal pins                     335, on M5 (north, south) and M4 (west, east)    ``land17``
+Supply pins                     266 M7 shapes at the strap ends, north and       ``land17``
                                 south
 ``clk_core``                    1.1 GHz (0.909 ns), 10 ns in mode ``shift``
 ``clk_reg``                     200 MHz (5.0 ns), asynchronous, 10 ns in mode
                                 ``shift``
 Supply                          0.70 V (TT), 0.63 V at the SS timing corner
-Power                           111.4 mW at the sustained workload, TT           ``land6``
-Static IR drop of the block     14.7 mV (2.10%) on VDD, 12.9 mV (1.85%) on VSS   ``land6``
+Power                           111.5 mW at the sustained workload, TT           ``land17``
+Static IR drop of the block     14.8 mV (2.11%) on VDD, 12.8 mV (1.82%) on VSS   ``land17``
 Scan                            8 chains on ``clk_core``, 1 on ``clk_reg``
-Hand-off views                  GDS, LEF, Liberty at SS, TT and FF, netlist,     ``land6``
+Hand-off views                  GDS, LEF, Liberty at SS, TT and FF, netlist,     ``land17``
                                 SPEF, SDC (section 8), all read back
 ==============================  ===============================================  ==========================
 
@@ -65,7 +65,7 @@ ports of a side are spread evenly over the routing tracks of one span, in
 the order given. The order runs from west to east on the north and south
 edges and from south to north on the west and east edges, and buses start
 at bit 0. Coordinates are measured from the lower-left die corner in the
-LEF of the final block of run ``land6``.
+LEF of the final block of run ``land17``.
 
 .. list-table::
    :header-rows: 1
@@ -154,22 +154,27 @@ latency report of the final stage on the same block (rising edge), over the
 ============  ======  ==========  ==========  ========  ==============================
 Clock         Corner  Earliest    Latest      Spread    Run
 ============  ======  ==========  ==========  ========  ==============================
-``clk_core``  SS      457.8 ps    532.5 ps    74.7 ps   ``land6``
-``clk_core``  FF      292.2 ps    354.9 ps    62.8 ps   ``land6``
-``clk_reg``   SS      58.5 ps     78.1 ps     19.6 ps   ``land6``
-``clk_reg``   FF      35.3 ps     48.4 ps     13.1 ps   ``land6``
+``clk_core``  SS      427.6 ps    518.9 ps    91.3 ps   ``land17``
+``clk_core``  FF      260.2 ps    330.7 ps    70.5 ps   ``land17``
+``clk_reg``   SS      57.3 ps     75.6 ps     18.3 ps   ``land17``
+``clk_reg``   FF      34.8 ps     46.4 ps     11.7 ps   ``land17``
 ============  ======  ==========  ==========  ========  ==============================
 
-The ``clk_core`` spread meets the 80-ps target at both corners. At SS the
-registers on the relocation stage's gated leaves arrive last, and the egress
-data registers by the south edge first, together with one action-bank SRAM
-clock pin 0.5 ps behind the earliest of them. At FF a group of stash
-entries on its gated clock arrives last with the relocation registers. The
-latency report gives the earliest sink at
-its early arrival, with on-chip variation, so the ``clk_reg`` spread
-includes the derating, which the ``clk_core`` rows leave out. The Liberty
-views carry the insertion delay that a chip-level tree must allow for
-(section 8).
+The ``clk_core`` spread misses the 80-ps target at SS and meets it at FF. At
+both corners the latest sinks are stash entry registers below the clock gate
+of ``u_core.u_stash.g_entry[16]``. They hang on the gate's leaf
+``clknet_4_6_0_u_core.u_stash.g_entry[16].gated_clk`` and on the two leaves
+that the ECO stage split off below the same buffer (``clknet_eco_2_split_0``
+and ``clknet_eco_2_split_1``). The earliest are the ungated walker retry and
+select victim registers on ``clknet_leaf_197_clk_core_regs``. At SS the
+select ``s4_op`` and ``s5_op`` registers on
+``clknet_leaf_196_clk_core_regs`` follow 2.9 ps behind them, and at FF the
+egress data registers on ``clknet_leaf_241_clk_core_regs`` follow 1.8 ps
+behind. The cause of the miss is given in section 9. The latency report
+gives the earliest sink at its early arrival, with on-chip variation, so the
+``clk_reg`` spread includes the derating, which the ``clk_core`` rows leave
+out. The Liberty views carry the insertion delay that a chip-level tree must
+allow for (section 8).
 
 Resets
 ======
@@ -247,11 +252,11 @@ delay, so that the outputs fall within a cycle of their clock. Mode
 ``shift`` times no reset path (section 4.2).
 
 The reset pins reach the synchronizers and the core clear register with no
-delay chain between, and the final block of run ``land6`` contains none.
+delay chain between, and the final block of run ``land17`` contains none.
 Mode ``shift`` holds both resets released (high) by case analysis, so no
 recovery or removal is timed against the tester's edge, which moves a pin
-with no delay (section 4.2). In mode ``func`` recovery at the core reset synchronizer met with 303.0 ps to spare
-at SS on that block.
+with no delay (section 4.2). In mode ``func`` recovery at the core reset
+synchronizer met with 318.0 ps to spare at SS on that block.
 
 Test modes
 ==========
@@ -298,10 +303,10 @@ are not on a chain.
 Each stage inverts, because the scan flip-flop (SDFH) shifts from SI to QN.
 A pattern therefore leaves ``scan_out[k]`` inverted once for each stage,
 and inverted overall when the chain length is odd. The chain lengths of run
-``land6``, as stitched at its placement, are listed below.
+``land17``, as stitched at its placement, are listed below.
 
 =====  ============  ==========================
-Chain  Clock         ``land6``
+Chain  Clock         ``land17``
 =====  ============  ==========================
 0      ``clk_core``  1,089
 1      ``clk_core``  1,089
@@ -319,7 +324,7 @@ The lengths and the order of the stages change with each placement. Test
 patterns must be built from the chain file of the delivered layout, which
 the flow writes at placement (``build/flow/scan_chains.txt``, one line per
 stage from ``scan_in`` to ``scan_out``). On the final block of run
-``land6`` the scan-shift check shifted patterns through all nine
+``land17`` the scan-shift check shifted patterns through all nine
 chains with their listed lengths and inversions, compared 2,819 output bits
 and found no error.
 
@@ -379,18 +384,20 @@ clock of its chain or port, which is ``clk_reg`` for the register port,
 Results on the routed block
 ---------------------------
 
-On the final block of run ``land6`` sign-off accepted both constraint
-files and every port budget at all three corners. In mode ``func`` setup at
-SS misses by 11.3 ps on 16 of 18,955 endpoints, with a total negative slack
-of -80.2 ps. The worst path runs from the input port ``dec_ready`` into the
-egress register ``u_core.u_egress.data[259]``, so it starts from the 410-ps
-input budget of that port. Setup is met at TT and FF. Hold is met in both
-modes at every corner, with 24.4 ps to spare at SS, 15.8 ps at TT and
-3.7 ps at FF, and the worst hold paths are scan shifts between stash
-entries. Mode ``shift`` met setup with 655.4 ps to spare at SS and timed no
-reset path. The ``clk_core`` port registers spread 22.3 ps about their mean
-at SS, against 45.5 ps, and none of the 701 registers is over the limit at
-any corner. Paths through the SRAM macros are estimates, because the macros
+On the final block of run ``land17`` sign-off accepted both constraint
+files and every port budget at all three corners. In mode ``func`` setup is
+met at every corner, with 3.9 ps to spare at SS, 132.7 ps at TT and
+182.5 ps at FF. The worst path at SS runs from a read data output of the
+key-bank SRAM ``u_core.u_way_t0_w1.u_key_bank.u_ram`` into the select
+register ``u_core.u_select.s5_parity_error``, so its slack is an estimate.
+At TT and FF the worst paths start from the 410-ps input budget of the port
+``dec_ready`` and end in egress registers. Hold is met in both modes at
+every corner, with 4.0 ps to spare at SS, 5.0 ps at TT and 1.2 ps at FF,
+and the worst hold paths are scan shifts between stash entries. Mode
+``shift`` met setup with 664.7 ps to spare at SS and timed no reset path.
+The ``clk_core`` port registers spread 33.2 ps about their mean at SS,
+against 45.5 ps, and none of the 701 registers is over the limit at any
+corner. Paths through the SRAM macros are estimates, because the macros
 have typical-only models.
 
 Supply
@@ -406,7 +413,7 @@ shapes at both ends of each M7 strap. Each shape is 0.544 um wide and
 1.08 um long and is flush with the die edge. The straps alternate VSS and
 VDD, 2.7 um apart, so that a pair repeats every 5.4 um.
 
-The strap centres of the final block of run ``land6`` are listed below,
+The strap centres of the final block of run ``land17`` are listed below,
 measured from the west die edge. They are those of the grid re-placement.
 The same positions hold on the north and south edges, and the LEF of the
 delivered layout is the reference for them.
@@ -419,7 +426,7 @@ VDD    5.78 + 5.4 k um, k = 0 to 65        66      132
 Sum                                        133     266
 =====  ==================================  ======  ======
 
-The LEF of run ``land6`` carries these 266 shapes, 67 VSS and 66 VDD on
+The LEF of run ``land17`` carries these 266 shapes, 67 VSS and 66 VDD on
 each of the north and south edges.
 
 Joining the chip grid
@@ -437,8 +444,8 @@ the sign-off figures is given below.
 Quantity                                             VDD       VSS       Run
 ===================================================  ========  ========  ======================
 Limit, 3% of 0.70 V                                  21.0 mV   21.0 mV
-Block, from the strap ends to the cells              14.7 mV   12.9 mV   ``land6``
-Chip, from the supply to the strap ends              6.3 mV    8.1 mV    ``land6``
+Block, from the strap ends to the cells              14.8 mV   12.8 mV   ``land17``
+Chip, from the supply to the strap ends              6.2 mV    8.2 mV    ``land17``
 ===================================================  ========  ========  ======================
 
 The chip grid must meet the requirements below at the block's supply pins.
@@ -449,11 +456,11 @@ The chip grid must meet the requirements below at the block's supply pins.
   has not been analysed.
 * At each shape, VDD must stay within the chip's share of 0.70 V and VSS
   within its share of 0 V at TT while the block draws its full current.
-  The shares above are those of run ``land6``.
+  The shares above are those of run ``land17``.
 * Each rail must carry the block's current, 159 mA at 0.70 V for the
-  111.4 mW of the sustained workload (run ``land6``). The IR analysis loads
+  111.5 mW of the sustained workload (run ``land17``). The IR analysis loads
   every instance with its power from the power check, the 13 SRAMs
-  included, so the drop above is for that current. The SRAMs draw 91.8 mW
+  included, so the drop above is for that current. The SRAMs draw 91.7 mW
   together. The power of each SRAM alone was not measured on this block.
 
 Metal layers
@@ -461,7 +468,7 @@ Metal layers
 
 The block uses every layer from M1 to M7, as listed below. Signals route on
 M2 to M7 and clocks on M4 to M7. The power shares are those of the own
-check on run ``land6``.
+check on run ``land17``.
 
 =====  ====================================================================
 Layer  Use in the block
@@ -479,20 +486,20 @@ M7     signals and clocks, straps of 0.544 um in pairs every 5.4 um to both
        long edges (26.36% of the tracks), supply pins at the strap ends
 =====  ====================================================================
 
-In the global routing of run ``land6`` signals used 3.63% of the M7
-resources and 33.91% of the M6 resources. The abstract is
-written with every occupied layer turned into an obstruction over the whole
-die, so M1 to M7 are all blocked above the block. The chip routes around
-the block, not over it, and reaches the signal pins and the supply shapes
-only from outside the die edges.
+In the global routing of run ``land17`` signals used 4.01% of the M7
+resources and 33.62% of the M6 resources. The abstract is written with every
+occupied layer turned into an obstruction over the whole die, so M1 to M7
+are all blocked above the block. The chip routes around the block, not over
+it, and reaches the signal pins and the supply shapes only from outside the
+die edges.
 
 Hand-off views
 ==============
 
 ``make views`` writes the views below into ``build/views/`` from the final
 database, and none of them is committed. The set on hand was written by
-``make signoff`` from the final block of run ``land6``, which is not signed
-off.
+``make signoff`` from the final block of run ``land17``, whose sign-off
+passed.
 
 .. list-table::
    :header-rows: 1
@@ -540,40 +547,43 @@ fails on any error: OpenROAD reads the LEF and the three Liberty files and
 links the netlist, the netlist is timed at SS with its SPEF in both modes,
 and its worst setup slack in mode ``func`` must match the sign-off report
 of the same block within 1 ps, and KLayout reads the GDS. Its log is
-``views_check.log`` in the views folder. On run ``land6`` every view was
-read back, and the worst setup slack was -11.3 ps in both the views and the
+``views_check.log`` in the views folder. On run ``land17`` every view was
+read back, and the worst setup slack was 3.9 ps in both the views and the
 sign-off report.
 
-The leakage and the mean clock-to-output delay over the 108 outputs, as
-the Liberty views of run ``land6`` give them, are listed below.
+The leakage of each Liberty view of run ``land17`` and its mean
+clock-to-output delay are listed below. The mean is taken over the 108
+outputs, from the rise delay of each output's clock arc at the first load
+point of its table, which is 1.44 fF for every output but ``scan_out[8]``
+(2.88 fF).
 
 ======  ==========  ========================
 Corner  Leakage     Mean clock-to-output
 ======  ==========  ========================
-SS      2.3498 mW   450.8 ps
-TT      1.7621 mW   339.2 ps
-FF      1.7276 mW   275.9 ps
+SS      2.4409 mW   417.9 ps
+TT      1.7772 mW   310.8 ps
+FF      1.7374 mW   249.5 ps
 ======  ==========  ========================
 
 The constraint sources are ``flow/constraints/ivy_sft_func.sdc`` and
 ``flow/constraints/ivy_sft_shift.sdc``, which source the sign-off tool's
-port-budget script (``/opt/signoff/sdc.tcl``). The sign-off items that
-release 1.1's block leaves open are those of its release run (*Release 1.1
-run*); ``signoff/pending`` lists those of the current flow, and holds no
-row since the flow's data-slew margin (*Closure, seventh round*, section
-4).
+port-budget script (``/opt/signoff/sdc.tcl``). The whole sign-off of
+release 1.2's block leaves no item open. ``signoff/pending`` holds one
+row of the project's own, the ``clk_core`` spread of section 9.
 
 Known limits
 ============
 
 The limits below hold for the views on hand.
 
-* The block is not signed off. On the final block of run ``land6`` setup
-  in mode ``func`` misses by 11.3 ps at SS on 16 endpoints, and the worst
-  path runs from the port ``dec_ready`` into an egress data register. Hold, the ``clk_core``
-  skew, the spread of the port registers and data slew are met at every
-  corner. The check electrical failed in that run only because its
-  pending row had nothing left to cover, and the row is now removed.
+* Sign-off passes on the final block of run ``land17``, but the ``clk_core``
+  spread at SS is 91.3 ps and misses the 80-ps target. The latest sinks sit
+  below the tree stage's delay buffers on the branch of the stash gate
+  ``g_entry[16]``. The path from the root to that branch also feeds sinks
+  that are not late, so no buffer on it clocks late sinks alone. The
+  earliest sinks are ungated walker and select registers. Sign-off times the
+  tree as built, and setup, hold, the spread of the port registers and data
+  slew are met at every corner with this spread.
 * The table gives its first ``TABLE_FULL`` at 1,303 flows in the testbench
   run ``+test=full``, short of the 1,500-flow shard that a slice should
   own. *Ivy-SFT Flow Table: Specification*, section 3.5, gives the cause and
@@ -586,7 +596,7 @@ The limits below hold for the views on hand.
 * A path's hop count must change only while the path is disabled and its
   flows have aged out (*Ivy-SFT Flow Table: Interface*, section 5).
 * Before commit e9d6852 the flow was not exactly repeatable at a fixed
-  thread count, so the layout figures of release 1.1 hold for its run.
-  Since then two builds at 8 threads wrote the same routed and ECO
-  databases. Pin and strap positions follow the grid
-  re-placement, and the LEF of the delivered layout is the reference.
+  thread count, so the layout figures of release 1.1 hold for its run
+  alone. Since that commit two builds at 8 threads wrote the same routed
+  and ECO databases. Pin and strap positions follow the grid re-placement,
+  and the LEF of the delivered layout is the reference.

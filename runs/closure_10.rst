@@ -10,7 +10,10 @@ stay as they are, so each trim change of this round was first run on it
 (runs ``p18`` and ``p19``, previews in a clean clone of the commit with
 ``land14``'s databases up to the ECO stage copied in, resumed at the
 trim). Sections 1 to 4 record the trim and sign-off changes and their
-previews; section 5 the landing runs.
+first runs, sections 5 and 6 the previews of the trim that followed, with
+a whole pass in ``p21``, section 7 the landing runs, among them ``land17``,
+whose sign-off passed and whose block is release 1.2, and section 8 what
+was not run or not met.
 
 1. The hold clock step on the two clocks' own buffers (commit 9daccc7, run ``p18``)
 -----------------------------------------------------------------------------------
@@ -126,3 +129,140 @@ step slower (SRAM leaves excepted); the clock-pin slew step that follows
 gives a leaf back where a register goes over its limit. The change was
 not previewed on its own; the landing run of section 5 is its first run
 through the trim.
+
+5. Early leaves through the whole trim (run ``p20``)
+----------------------------------------------------
+
+Run ``p20`` ran the trim alone at b8657df on ``land14``'s ECO database
+(one core, core 14, at low priority). The clock step now ended at 79.5 ps
+(``land14``'s routed block read 100.0 ps)::
+
+    trim  clock pass 1: spread 100.0 ps at SS, 14 late buffers to SLVT, 94 early buffers to RVT
+    balance  sinks 8729  439.4 to 518.9 ps  spread 79.5 ps
+    trim  clock pass 2: spread 79.5 ps at SS, 0 late buffers to SLVT, 18 early buffers to RVT
+
+but the setup step behind it stopped short. Its third capture pass took
+setup from -5.5 to -0.2 ps and hold at SS from -6.7 to -10.3 ps, and was
+undone for hold::
+
+    trim  capture pass 3 undone: setup and hold -0.2 -10.3 -23.4 ps against -5.5 -6.7 -23.4 ps
+    timing  trimmed     26.3 min  setup WNS    -5.5 ps TNS      -5.5 ps (slow)   182.3 ps (fast)  hold WNS     4.0 ps (slow)     1.2 ps TNS      0.0 ps (fast)
+
+The hold steps that follow took hold at SS from -6.7 to +5.6 ps by slowing
+data cells alone. A landing run of commit 94837bb (which holds b8657df)
+would have ended on -5.5 ps of setup, so it was stopped (section 6).
+Commit 6ba1b01 undoes a capture pass only where setup at SS gets worse, and
+leaves hold to the steps that follow.
+
+6. A whole pass on the preview (commit 6ba1b01, run ``p21``)
+------------------------------------------------------------
+
+Run ``p21`` ran ``scripts/signoff.sh`` at 6ba1b01 on ``land14``'s ECO
+database (cores 8 to 14), from the trim on. The capture step now kept its
+third and fourth passes, and the hold steps mended what they cost::
+
+    timing  capture 3    7.8 min  setup WNS    -0.2 ps ...  hold WNS   -10.3 ps (slow)   -23.4 ps TNS    -78.3 ps (fast)
+    timing  capture 4    8.7 min  setup WNS     3.8 ps ...  hold WNS   -10.3 ps (slow)   -23.4 ps TNS    -78.3 ps (fast)
+    trim  swaps kept: clock_slow 113 clock_fast 12 setup 66 skew_setup 4 hold 18 hold_clock 5 hold_launch 2
+    timing  trimmed     18.9 min  setup WNS     3.8 ps TNS       0.0 ps (slow)   182.3 ps (fast)  hold WNS     4.0 ps (slow)     1.2 ps TNS      0.0 ps (fast)
+
+Every step of ``make signoff`` passed, in 53 minutes::
+
+    SIGNOFF PASS ivy_sft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    clock_skew  slow min  439.4 ps  max  518.9 ps  skew   79.5 ps  sinks 8729 of 8729  PASS, limit 80 ps
+    clock_skew  fast min  264.4 ps  max  330.7 ps  skew   66.3 ps  sinks 8729 of 8729  PASS, limit 80 ps
+    signoff: 6 passed, 0 failed
+
+==========================  =============  =============
+Figure                      ``p19``        ``p21``
+==========================  =============  =============
+setup at SS                 +3.9 ps        +3.8 ps
+hold at FF, SS              +1.2, +4.0 ps  +1.2, +4.0 ps
+clock-pin slew at TT        53.4 ps        53.4 ps
+port-register spread, SS    33.2 ps        23.1 ps
+``clk_core`` skew, SS, FF   91.3, 70.5 ps  79.5, 66.3 ps
+SLVT share, final block     9.74%          9.65%
+power at TT                 111.5 mW       111.4 mW
+IR drop                     2.11%          2.11%
+verdict                     SIGNOFF PASS   SIGNOFF PASS
+own checks                  skew fails     all pass
+==========================  =============  =============
+
+The margins are thin: 0.5 ps of skew at SS, 1.2 ps of hold at FF and
+3.8 ps of setup at SS. ``p21`` is a preview in a clone that was given
+another build's databases, not a landing run, so it does not meet the
+closure's bar. Since the stages ahead of the trim repeat exactly at 8
+threads, a landing run of 6ba1b01 should rebuild this block. None was
+started in this round, because it could not end before this round had to
+land (section 7).
+
+7. Landing runs
+---------------
+
+Each landing run was one ``make signoff RECORD=--record`` in a clean clone
+at its commit, with ``build/`` a new empty folder, at 8 threads.
+
+``land16`` (commit 9daccc7, cores 0 to 7) was stopped in its route stage at
+03:33 to take commit 4f6c122, once ``p18`` had shown that 9daccc7 would
+end on -0.8 ps of hold. ``land18`` (commit b8657df, cores 8 to 14) was
+stopped after 18 minutes to take commit 94837bb, and ``land19`` (commit
+94837bb, cores 8 to 14) was stopped in its route stage once ``p20`` had
+shown that its trim would end on -5.5 ps of setup. None of the three
+decided anything else.
+
+``land17`` (commit 4f6c122, cores 0 to 7) ran without a break:
+
+==================  ========  ==========================================
+Step                Finished  Notes
+==================  ========  ==========================================
+placement           0:08
+tree                0:16
+routing             1:10      ``route.odb`` byte-identical to ``land14``'s
+ECO round 1         1:53
+ECO round 2         2:38      ECO database with the same DEF as ``land14``'s
+trim                2:56      the same 218 swaps as ``p19``
+final, fill, GDS    3:00
+whole sign-off      3:16
+own checks, views   3:26
+==================  ========  ==========================================
+
+Its whole sign-off::
+
+    SIGNOFF PASS ivy_sft: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure in its report equals ``p19``'s (section 2): setup +3.9 ps at
+SS, hold +1.2 ps at FF, +4.0 ps at SS and +5.0 ps at TT, clock-pin slew
+53.4 ps at TT, port-register spread 33.2 ps at SS, IR drop 2.11%, 111.5 mW
+at TT, 59,051 placed cells, no DRC or router violation. The record check
+does not apply in a run that writes the record. The own checks::
+
+    clock_skew  slow min  427.6 ps  max  518.9 ps  skew   91.3 ps  sinks 8729 of 8729  FAIL, limit 80 ps
+    clock_skew  fast min  260.2 ps  max  330.7 ps  skew   70.5 ps  sinks 8729 of 8729  PASS, limit 80 ps
+    slvt_share  PASS SLVT 9.74% of instances, within 32%
+    gds_layers  PASS 882585 shapes on 39 layers, none above M7
+
+Floorplan, four-state simulation, scan shift (9 chains), SLVT share and
+power share passed. The step summary lists the sign-off step as failed
+although the verdict passed (section 3), with the skew check::
+
+    failed steps: signoff own-checks
+    signoff: 4 passed, 2 failed
+
+``land17`` is the first landing run whose whole sign-off passed; the
+closure's bar is not met, since its own skew check fails. Its block is
+release 1.2 (*Release 1.2 run*).
+
+8. Not run or not met
+---------------------
+
+- No landing run has built commit 6ba1b01, whose preview ``p21`` passed
+  every step. A landing run takes about 3 h 40 min at 8 threads and could
+  not have ended before this round had to land.
+- The skew, hold and setup margins of ``p21`` are 0.5 ps, 1.2 ps and
+  3.8 ps. The flow repeats exactly, so they hold for a landing run of the
+  same commit, but any change ahead of the trim moves them.
+- ``p18``, ``p19``, ``p20`` and ``p21`` copied ``land14``'s stage logs
+  with its databases, so their route and ECO logs are ``land14``'s.
+- Change b8657df was first run through the whole trim in ``p20`` and not
+  alone through sign-off; its effect on sign-off is seen only together
+  with 6ba1b01 in ``p21``.

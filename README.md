@@ -14,68 +14,53 @@ The block is hardened flat as `ivy_sft` in ASAP7 on a seven-layer stack
 
 ![Routed layout](runs/landing_small.png)
 
-The picture shows the final block of the eighth round's landing run
-(`land11`, one uninterrupted `make signoff` from a clean checkout at commit
-896ee45) on the frozen outline: key banks in three columns on each side of
+The picture shows the final block of the tenth round's landing run
+(`land17`, one uninterrupted `make signoff` from a clean checkout at commit
+4f6c122, release 1.2) on the frozen outline: key banks in three columns on each side of
 the central logic column, action banks and the path table at the ends,
 descriptor pins on the north edge and decision pins on the south edge.
 `runs/routed.png` is release 1.0's block at 2,400 pixels.
 
 ## Status
 
-The design is **not signed off**. This round's landing run `land14`
-(`runs/closure_9.rst`, section 2), one uninterrupted `make signoff
-RECORD=--record` from a clean checkout at commit e9d6852, routed and ran
-both ECO rounds to no router violation and then **stopped in the trim
-stage** on ODB-0368: the trim's hold clock step chose a stash clock gate,
-which the flow keeps dont-touch, as a clock buffer to swap. It produced no
-final block, so it has no sign-off and no own check of a final block.
+The block **passes sign-off and is not yet closed**: one own check misses.
+This round's landing run `land17` (`runs/closure_10.rst`, section 7), one
+uninterrupted `make signoff RECORD=--record` from a clean checkout at
+commit 4f6c122 at 8 threads, ended its whole sign-off **SIGNOFF PASS** (28
+passed; frozen, antenna, rebuilt, levels, faults and record not
+applicable), with setup +3.9 ps at SS, hold +1.2 ps at FF and clock-pin
+slew 53.4 ps at TT. Its own `clk_core` skew check **fails at SS** (91.3 ps
+against 80 ps; 70.5 ps at FF); floorplan, four-state simulation, scan
+shift, SLVT share, power share, GDS layers and every view pass. At that
+commit `make signoff` matched the whole verdict line, so its step summary
+lists the sign-off step as failed beside the own checks although the
+verdict passed; commit 94837bb matches the line's start (section 3).
+`signoff/pending` holds the skew as a row of the project's own.
 
-The last landing run with a final block is still `land11` (commit
-896ee45, `runs/closure_8.rst`, section 5, 199 minutes at 8 threads),
-whose whole sign-off ended **SIGNOFF FAIL** on slack (setup -11.0 ps at
-SS on one endpoint; hold -1.8 ps at FF on five stash scan-chain
-endpoints) and clocks (clock-pin slew 63.5 ps at TT on five stash
-registers); its `clk_core` skew check failed at SS (92.8 ps against 80 ps)
-and its other own checks and every view passed. The table below gives
-that run's figures, with this round's preview `p15` beside them.
+Release 1.2 (`runs/release_1_2.rst`) is `land17`'s block: `signoff run
+--release` on it ended **SIGNOFF PASS** (29 passed), the first release
+whose sign-off passed. The integration notes describe it.
 
-This round made the flow repeatable (`runs/closure_9.rst`, section 1).
-Detailed routing that
-ran in the session of global routing and repair did not repeat from
-identical guides, and three new sessions that read the saved database
-routed it identically, so commit e9d6852 runs each detailed route (route
-stage and each ECO round) in a session of its own. `land14` and a second
-build from its tree database (run `shadow`) then wrote byte-identical
-routed databases and ECO databases with the same DEF, so the flow now
-rebuilds every stage up to the ECO stage's output to the same DEF at 8
-threads.
+Run `p21` (`runs/closure_10.rst`, section 6), a preview of commit 6ba1b01
+on the ECO database that every landing run of this flow builds (the
+stages ahead of the trim repeat exactly at 8 threads), passed **every
+step** of `make signoff`: SIGNOFF PASS, and the skew check at 79.5 ps at
+SS and 66.3 ps at FF. There the trim's clock step also takes early leaves
+one threshold step slower (commit b8657df), and a capture clock pass is
+judged on setup alone (commit 6ba1b01). No landing run has built 6ba1b01,
+so the closure's bar (one uninterrupted `make signoff` from a clean
+checkout passing every step) is not met yet.
 
-Commit 6a11588 makes the trim pass over clock gates (section 3). Since
-the trim does not feed the earlier stages, `land14`'s ECO database is the
-one that a landing run of 6a11588 builds, and run `p15` (a preview in
-`land14`'s clone and build, not a landing run) ran the trim, sign-off and
-own checks at 6a11588 on it: **SIGNOFF FAIL** on slack alone (28 passed;
-hold -9.1 ps at FF on one stash scan hop, `u_core.u_stash.entry[2482]` to
-`entry[3416]`; setup +3.9 ps at SS; clock-pin slew met at 53.4 ps), and
-the own `clk_core` skew check failed at SS (91.3 ps; 70.5 ps at FF);
-floorplan, four-state simulation, scan shift, SLVT share (9.74%), power
-share and GDS layers passed. Both misses come from the tree (section 4):
-the latest sinks sit below delay buffers that the tree stage placed from
-placement estimates, and the hold path's capture register below a split
-leaf on an overloaded gate branch. Commit 0b2a893 took out, in each ECO
-round, the tree stage's delay buffers whose sinks all arrived more than
-72 ps after the earliest (100.0 to 82.8 ps of spread on `land14`'s ECO
-database with the changed nets estimated); previewed on ECO round 2 (run
-`p16`, section 5), the route gave that back (99.8 ps) and setup and hold
-came out worse (-10.5 ps and -19.6 ps after the trim), so it is
-withdrawn. No landing run has built 6a11588.
+This round's trim changes (sections 1 and 2) mend the stash scan hop
+`entry[2482]/QN` to `entry[3416]/SI`, a bare wire, by its clocks: the
+hold clock step takes only buffers and clock gates that one of the two
+clocks passes through, the capture side to SLVT or else the launch side
+one step slower (commits 9daccc7 and 4f6c122), which took hold at FF from
+-9.1 ps (run `p15`) to -0.8 ps (run `p18`) and +1.2 ps (run `p19`).
 
-Release 1.1 (`runs/release_1_1.rst`) is still the fifth round's block
-(`land6`, commit e8edb12, SIGNOFF FAIL on setup -11.3 ps); no release has
-been made from a later block, and the integration notes describe release
-1.1's block. Release 1.0 (commit 48224de, `runs/release_1_0.rst`) came
-before it.
+Release 1.1 (`runs/release_1_1.rst`, `land6`, commit e8edb12, SIGNOFF FAIL
+on setup -11.3 ps) and release 1.0 (commit 48224de,
+`runs/release_1_0.rst`) came before it.
 
 The RTL changed once after the freeze at 5907cc5: commit 8100e15 gives the
 stash's retry read a registered one-hot select, because the sign-off of run
@@ -92,28 +77,29 @@ the SRAMs are estimates.
 |---|---|---|---|
 | Sustained throughput | >= 0.85 descriptors per cycle | 0.921; 0.851 across an epoch change | bench `+test=workload`, `+test=epoch_long`, landing run |
 | Latency without contention | <= 10 cycles | 7 cycles | bench `+test=directed` |
-| Placed instances | about 47,000 | 46,402 at placement; sign-off counts 58,529 placed cells in the final block | `place_rtl6_stash24_m7`; sign-off, landing run |
-| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.1 GHz (909 ps) | **-11.0 ps at SS on 1 endpoint: not met**; +89.4 ps at TT, +124.7 ps at FF (run `p15`, not a landing run: +3.9 ps at SS) | sign-off, landing run |
-| Hold, 8 ps | >= 0 | **-1.8 ps at FF on 5 endpoints: not met**; +4.0 ps at SS, +3.5 ps at TT (run `p15`, not a landing run: -9.1 ps at FF on 1 endpoint) | sign-off, landing run |
+| Placed instances | about 47,000 | 46,402 at placement; sign-off counts 59,051 placed cells in the final block | `place_rtl6_stash24_m7`; sign-off, landing run |
+| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.1 GHz (909 ps) | +3.9 ps at SS; +132.7 ps at TT, +182.5 ps at FF (run `p21`, not a landing run: +3.8 ps at SS) | sign-off, landing run |
+| Hold, 8 ps | >= 0 | +1.2 ps at FF, +4.0 ps at SS, +5.0 ps at TT (run `p21`, not a landing run: the same) | sign-off, landing run |
 | clk_reg | 200 MHz, asynchronous | met | sign-off, landing run |
-| Scan shift mode | 100 MHz, resets held released | setup met (+664.2 ps at SS); hold as in mode func (**-1.8 ps at FF**) | sign-off, landing run |
+| Scan shift mode | 100 MHz, resets held released | setup met (+664.7 ps at SS); hold as in mode func (+1.2 ps at FF) | sign-off, landing run |
 | Port budgets | 410 ps in, 360 ps out, 2.5 ns register port | in the SDC, accepted by sign-off | sign-off, landing run |
-| Port-register skew | within 5% of the period of the mean | 34.1 ps against 45.5 ps | sign-off, landing run |
+| Port-register skew | within 5% of the period of the mean | 33.2 ps against 45.5 ps (run `p21`: 23.1 ps) | sign-off, landing run |
 | Outline | 361.263 x 120.421 um (43,504 um2) | met | sign-off goal, landing run |
 | Pin sides | north, south, west as specified | pass | `check_floorplan`, landing run |
-| Layers | M1 to M7 only | no GDS shape above M7 (879,181 shapes on 39 layers) | `make gds-layers`, landing run |
+| Layers | M1 to M7 only | no GDS shape above M7 (882,585 shapes on 39 layers) | `make gds-layers`, landing run |
 | Power share of M6 and M7 tracks | <= 30% | 16.95% and 26.36% | `make power-share`, landing run |
-| Power | (recorded) | 111.4 mW at the workload, TT | sign-off, landing run |
-| Static IR drop | <= 3% per rail | 2.11% (14.7 mV) on the worse rail, fed at the M7 supply pins | sign-off, landing run |
-| clk_core skew | <= 80 ps | **92.8 ps at SS: not met**; 75.8 ps at FF (run `p15`, not a landing run: 91.3 ps at SS, 70.5 ps at FF) | `scripts/clock_skew.tcl`, landing run |
-| Clock-pin slew at TT | <= 60 ps | **63.5 ps on 5 pins: not met** (run `p15`, not a landing run: 53.4 ps, met) | sign-off, landing run |
+| Power | (recorded) | 111.5 mW at the workload, TT | sign-off, landing run |
+| Static IR drop | <= 3% per rail | 2.11% (14.8 mV) on the worse rail, fed at the M7 supply pins | sign-off, landing run |
+| clk_core skew | <= 80 ps | **91.3 ps at SS: not met**; 70.5 ps at FF (run `p21`, not a landing run: 79.5 ps at SS, 66.3 ps at FF, met) | `scripts/clock_skew.tcl`, landing run |
+| Clock-pin slew at TT | <= 60 ps | 53.4 ps, met | sign-off, landing run |
 | Data slew | <= 320 ps | met at every corner | sign-off, landing run |
-| SLVT share | <= 32% of instances | 10.59% on the final block | `make slvt-share`, landing run |
+| SLVT share | <= 32% of instances | 9.74% on the final block (run `p21`: 9.65%) | `make slvt-share`, landing run |
 | Global-route overflow, router violations | 0 | 0 and 0 | landing run |
 | DRC, LVS | clean | pass (LVS traces metal to the cells' pins, since the kit has no LVS deck; the DRC deck ran on sign-off's sample of windows) | sign-off, landing run |
 
-"Landing run" is run `land11` of `runs/closure_8.rst`, section 5 (one
-uninterrupted `make signoff` from a clean checkout at commit 896ee45).
+"Landing run" is run `land17` of `runs/closure_10.rst`, section 7 (one
+uninterrupted `make signoff` from a clean checkout at commit 4f6c122,
+release 1.2).
 
 The known weaknesses are these:
 
@@ -154,11 +140,11 @@ The known weaknesses are these:
   to 4, and `runs/closure_8.rst`, section 4) is the only step after the
   last route, and it changes threshold voltage only: it cannot mend data
   slew or clock-pin slew that comes with the route, and it mends hold only
-  where the path's cells have setup to spare. Its clock step cannot slow
-  leaves, so a spread whose earliest sinks hang on leaves stays: 79.2 ps
-  at SS on `p11`'s block (target 80 ps), 87.7 ps on `land11`'s. Its
-  margins are thin: setup +2.2 ps at SS and hold +2.1 ps at FF in run
-  `t2`.
+  where the path's cells have setup to spare or by the clocks of the
+  path's two registers. Its clock step slows early leaves by one step only
+  (since commit b8657df), so an earliest group that a leaf swap does not
+  reach stays. Its margins are thin: in run `p21`, 0.5 ps of skew at SS,
+  1.2 ps of hold at FF and 3.8 ps of setup at SS.
 - The clock-pin slew of the stash's registers is set by the ECO stage's
   last route: `land11` read up to 63.5 ps at TT on five pins, and `p11`'s
   block 63.6 ps at SS before any trim swap. The ECO stage strengthens
@@ -174,7 +160,9 @@ The known weaknesses are these:
   (-9.1 ps at FF after the trim, run `p15`): the capture register hangs on
   a split leaf of an overloaded gate branch (a BUFx12f feeding 13 leaves
   over 70 um) and its clock arrives 64 ps after the launch clock at FF
-  (`runs/closure_9.rst`, section 4).
+  (`runs/closure_9.rst`, section 4). The trim now mends it by the two
+  clocks (+1.2 ps in `land17`, `runs/closure_10.rst`, sections 1 and 2);
+  the overloaded branch itself is unchanged.
 - The SRAM clock pins face the die edges, so their buffers stand 6 to 52
   um from the pins.
 - The clk_core tree is balanced on placement estimates. No clock wire
@@ -195,7 +183,9 @@ The known weaknesses are these:
   delay buffers that the tree stage placed from placement estimates
   (`runs/closure_9.rst`, section 4). Taking those buffers out in the ECO
   stage (commit 0b2a893, withdrawn) gained nothing once routed (run `p16`,
-  section 5).
+  section 5). The trim's clock step reaches 79.5 ps on the same block once
+  it may slow early leaves (run `p21`, `runs/closure_10.rst`, section 6);
+  the tree as built is still about 100 ps wide after the last route.
 - Routes detour in the central logic column between the SRAM columns: on
   the routed block of run `land6` the wire beyond 1.3 times each net's
   half-perimeter lies almost all between x = 90 and 240 um, and 706 nets
@@ -247,8 +237,9 @@ The known weaknesses are these:
   passed the bench when run on past those edges. An asynchronous set on that
   flip-flop from `rst_core_n` would remove the window; the RTL is frozen and
   this was not changed.
-- The hand-off views of release 1.1 come from a block that is not signed
-  off. The GDS holds no SRAM layout, because the kit has none.
+- The hand-off views of release 1.2 come from a block whose sign-off
+  passed and whose own skew check failed (91.3 ps at SS). The GDS holds no
+  SRAM layout, because the kit has none.
 
 ## Layout of the repository
 
@@ -306,7 +297,11 @@ minutes for its first ECO round; its second was stopped after 2 h 4 min
 (`runs/closure_7.rst`, section 5). The eighth round's `land11` reached
 the routed block in 1 h 19 min, took 42 and 41 minutes for its ECO rounds,
 6 minutes for the trim, and ended with the views read back after 3 h 19
-min (`runs/closure_8.rst`, section 5). The trim stage took 8 to 11
+min (`runs/closure_8.rst`, section 5). The tenth round's `land17` reached
+the routed block in 1 h 10 min, took 43 and 45 minutes for its ECO
+rounds, 18 minutes for the trim and 16 for the whole sign-off, and ended
+with the views read back after 3 h 26 min (`runs/closure_10.rst`,
+section 7). The trim stage took 8 to 11
 minutes (runs `trim9`, `t1`), and the whole sign-off 17 to 30 minutes. `make signoff
 RECORD=--record` also renews `runs/signoff.csv`, the figures that sign-off's
 record check compares (written by `signoff run`, not by hand). `make views`
@@ -333,6 +328,8 @@ cores, beside a landing run); its placement database was byte-identical
 to the placement of the landing run `land10` and to that of the run at
 e45c4fe. `.ci/run` passed again at commit d1a6e5d (799 s on eight cores), and at
 commit 255296c (674 s on seven cores), whose code is this round's last.
+`.ci/run` passed in a fresh clone with an empty HOME at commit 6ba1b01
+(688 s on seven cores), whose flow is this round's last.
 `make function` (bench, coverage, mutants) passed at commit aa65ed5, and
 the landing run's sign-off passed the bench, coverage and mutants again at
 2b33eee.
