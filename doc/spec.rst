@@ -832,17 +832,21 @@ The tree is built in the following order.
    ps at SS, each tree buffer whose sinks all arrive more than 72 ps after
    the earliest takes its SLVT twin, and each buffer above the leaves whose
    sinks all arrive more than 72 ps before the latest takes its RVT twin,
-   one buffer a branch in each pass. A register whose clock pin is then
+   one buffer a branch in each pass. Such a leaf goes one threshold step
+   slower, except one that drives a macro. A register whose clock pin is then
    over 58 ps at SS gets its leaf's SLVT twin, and the RVT swaps above it
    are undone. An endpoint still under zero setup with no data cell left
    to swap takes a later capture clock (RVT buffers above its leaf, with
-   at most 256 sinks below them) or an earlier launch clock (SLVT). A clock
-   swap on a hold path left under 1 ps at either corner, after the data
-   cells have been slowed, is undone. A hold path still under 1 ps with
-   no cell left to slow (a scan hop) takes an earlier capture clock (SLVT
-   on the lowest buffer above its register). Clock gates keep their cells
-   through the trim (step 7): a clock step passes over them to the next
-   buffer up.
+   at most 256 sinks below them) or an earlier launch clock (SLVT), and
+   such a pass is undone only where setup at SS gets worse. A clock swap
+   on a hold path left under 1 ps at either corner, after the data cells
+   have been slowed, is undone. A hold path still under 1 ps with no cell
+   left to slow (a scan hop) takes an earlier capture clock (SLVT on the
+   lowest buffer or clock gate that only the capture clock passes through)
+   or, where none is left, a later launch clock (one step slower on the
+   lowest that only the launch clock passes through). Only this last step
+   changes a clock gate's flavour. The other clock steps pass over the
+   gates (step 7) to the next buffer up.
 
 Scan uses eight ``clk_core`` chains and one ``clk_reg`` chain, stitched by
 location after placement. Chain k runs from ``scan_in[k]`` to
