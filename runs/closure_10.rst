@@ -219,14 +219,15 @@ placement           0:08
 tree                0:16
 routing             1:10      ``route.odb`` byte-identical to ``land14``'s
 ECO round 1         1:53
-ECO round 2         2:38      ECO database with the same DEF as ``land14``'s
+ECO round 2         2:38      DEF of ``eco.odb`` byte-identical to ``land14``'s
 trim                2:56      the same 218 swaps as ``p19``
 final, fill, GDS    3:00
 whole sign-off      3:16
 own checks, views   3:26
 ==================  ========  ==========================================
 
-Its whole sign-off::
+The DEF of each ECO database was written by ``write_def`` in a session
+of its own and compared byte for byte. Its whole sign-off::
 
     SIGNOFF PASS ivy_sft: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 

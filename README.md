@@ -329,7 +329,9 @@ to the placement of the landing run `land10` and to that of the run at
 e45c4fe. `.ci/run` passed again at commit d1a6e5d (799 s on eight cores), and at
 commit 255296c (674 s on seven cores), whose code is this round's last.
 `.ci/run` passed in a fresh clone with an empty HOME at commit 6ba1b01
-(688 s on seven cores), whose flow is this round's last.
+(688 s on seven cores), whose flow is this round's last, at commit c9beddc
+(680 s, with the pending row of the project's own) and at commit 8796af0
+(691 s); the commit after it holds records only.
 `make function` (bench, coverage, mutants) passed at commit aa65ed5, and
 the landing run's sign-off passed the bench, coverage and mutants again at
 2b33eee.
