@@ -35,7 +35,10 @@ shift, SLVT share, power share, GDS layers and every view pass. At that
 commit `make signoff` matched the whole verdict line, so its step summary
 lists the sign-off step as failed beside the own checks although the
 verdict passed; commit 94837bb matches the line's start (section 3).
-`signoff/pending` holds the skew as a row of the project's own.
+`signoff/pending` is empty from the commit after df2a15d on: the skew row
+of the project's own was taken out ahead of the next landing run, since run
+`p21` below passes the skew check. Until a landing run of this flow passes
+it, `land17`'s skew miss above stands.
 
 Release 1.2 (`runs/release_1_2.rst`) is `land17`'s block: `signoff run
 --release` on it ended **SIGNOFF PASS** (29 passed), the first release
