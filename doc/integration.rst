@@ -10,24 +10,22 @@ a seven-layer stack (M1 to M7), and the chip carries 32 copies of it, one per
 port pipe. Its function, ports and registers are specified in *Ivy-SFT Flow
 Table: Specification* and *Ivy-SFT Flow Table: Interface*.
 
-The block passes sign-off but is not fully closed. These notes describe
-the block of release 1.2, the final block of run ``land17``, built by one
-uninterrupted ``make signoff RECORD=--record`` at 8 threads from a clean
-checkout at commit 4f6c122. Its whole sign-off ended SIGNOFF PASS with 29
-checks passed, and the checks frozen, antenna, rebuilt, levels and faults
-do not apply. The release run that follows it is recorded in *Release 1.2
-run*. Of the own checks only the ``clk_core`` skew check fails. Its spread
-is 91.3 ps at SS against the 80-ps target and 70.5 ps at FF (sections 2
-and 9). At commit 4f6c122 ``make signoff`` still compares the whole verdict
-line, so its step summary lists the sign-off step as failed although the
-verdict is SIGNOFF PASS (*Closure, tenth round*, section 3). The previous
-release, 1.1, was the final block of run ``land6`` at commit e8edb12 and
-did not pass sign-off (*Release 1.1 run*). A figure measured on a layout
-is given with the name of its run.
+The block passes sign-off and the project's own checks. These notes
+describe the block of release 1.3, the final block of run ``land20``, built
+by one uninterrupted ``make signoff RECORD=--record`` at 8 threads from a
+clean checkout at commit 420ae6e. Its whole sign-off ended SIGNOFF PASS.
+The release run that follows it is recorded in *Release 1.3 run*. It
+passed 29 checks, and the checks frozen, antenna, rebuilt, levels
+and faults do not apply. The own ``clk_core`` skew check passes with
+a spread of 79.5 ps at SS against the 80-ps target and 66.3 ps at FF
+(sections 2 and 9). The previous release, 1.2, was the final block of run
+``land17`` at commit 4f6c122. Its sign-off passed, but its ``clk_core``
+spread of 91.3 ps at SS missed the target (*Release 1.2 run*). A figure
+measured on a layout is given with the name of its run.
 
 The pin and strap placement follows the grid re-placement (*Power grid
 sizing for the strap-end feed*, section 4), whose power grid the flow still
-builds. The final block of run ``land17`` is floorplanned on the frozen
+builds. The final block of run ``land20`` is floorplanned on the frozen
 outline below and carries the 266 supply shapes of that grid. Its LEF gives
 the pin and strap positions.
 
@@ -38,19 +36,19 @@ Item                            Value                                           
 ==============================  ===============================================  ==========================
 Die                             361.263 x 120.421 um (3:1), fixed at RTL freeze
 Core                            359.100 x 117.720 um at (1.080, 1.080) um
-Layers                          M1 to M7, 882,585 GDS shapes on 39 layers,       ``land17``
+Layers                          M1 to M7, 882,877 GDS shapes on 39 layers,       ``land20``
                                 none above M7
-Signal pins                     335, on M5 (north, south) and M4 (west, east)    ``land17``
-Supply pins                     266 M7 shapes at the strap ends, north and       ``land17``
+Signal pins                     335, on M5 (north, south) and M4 (west, east)    ``land20``
+Supply pins                     266 M7 shapes at the strap ends, north and       ``land20``
                                 south
 ``clk_core``                    1.1 GHz (0.909 ns), 10 ns in mode ``shift``
 ``clk_reg``                     200 MHz (5.0 ns), asynchronous, 10 ns in mode
                                 ``shift``
 Supply                          0.70 V (TT), 0.63 V at the SS timing corner
-Power                           111.5 mW at the sustained workload, TT           ``land17``
-Static IR drop of the block     14.8 mV (2.11%) on VDD, 12.8 mV (1.82%) on VSS   ``land17``
+Power                           111.4 mW at the sustained workload, TT           ``land20``
+Static IR drop of the block     14.7 mV (2.11%) on VDD, 12.8 mV (1.82%) on VSS   ``land20``
 Scan                            8 chains on ``clk_core``, 1 on ``clk_reg``
-Hand-off views                  GDS, LEF, Liberty at SS, TT and FF, netlist,     ``land17``
+Hand-off views                  GDS, LEF, Liberty at SS, TT and FF, netlist,     ``land20``
                                 SPEF, SDC (section 8), all read back
 ==============================  ===============================================  ==========================
 
@@ -65,7 +63,7 @@ ports of a side are spread evenly over the routing tracks of one span, in
 the order given. The order runs from west to east on the north and south
 edges and from south to north on the west and east edges, and buses start
 at bit 0. Coordinates are measured from the lower-left die corner in the
-LEF of the final block of run ``land17``.
+LEF of the final block of run ``land20``.
 
 .. list-table::
    :header-rows: 1
@@ -154,23 +152,28 @@ latency report of the final stage on the same block (rising edge), over the
 ============  ======  ==========  ==========  ========  ==============================
 Clock         Corner  Earliest    Latest      Spread    Run
 ============  ======  ==========  ==========  ========  ==============================
-``clk_core``  SS      427.6 ps    518.9 ps    91.3 ps   ``land17``
-``clk_core``  FF      260.2 ps    330.7 ps    70.5 ps   ``land17``
-``clk_reg``   SS      57.3 ps     75.6 ps     18.3 ps   ``land17``
-``clk_reg``   FF      34.8 ps     46.4 ps     11.7 ps   ``land17``
+``clk_core``  SS      439.4 ps    518.9 ps    79.5 ps   ``land20``
+``clk_core``  FF      264.4 ps    330.7 ps    66.3 ps   ``land20``
+``clk_reg``   SS      57.3 ps     75.6 ps     18.3 ps   ``land20``
+``clk_reg``   FF      34.8 ps     46.4 ps     11.7 ps   ``land20``
 ============  ======  ==========  ==========  ========  ==============================
 
-The ``clk_core`` spread misses the 80-ps target at SS and meets it at FF. At
-both corners the latest sinks are stash entry registers below the clock gate
-of ``u_core.u_stash.g_entry[16]``. They hang on the gate's leaf
-``clknet_4_6_0_u_core.u_stash.g_entry[16].gated_clk`` and on the two leaves
-that the ECO stage split off below the same buffer (``clknet_eco_2_split_0``
-and ``clknet_eco_2_split_1``). The earliest are the ungated walker retry and
-select victim registers on ``clknet_leaf_197_clk_core_regs``. At SS the
-select ``s4_op`` and ``s5_op`` registers on
-``clknet_leaf_196_clk_core_regs`` follow 2.9 ps behind them, and at FF the
-egress data registers on ``clknet_leaf_241_clk_core_regs`` follow 1.8 ps
-behind. The cause of the miss is given in section 9. The latency report
+The ``clk_core`` spread meets the 80-ps target at both corners, at SS by
+0.5 ps. At both corners the latest sinks are stash entry registers below
+the clock gate of ``u_core.u_stash.g_entry[16]``. They hang on the gate's
+leaf ``clknet_4_6_0_u_core.u_stash.g_entry[16].gated_clk`` and on the two
+leaves that the ECO stage split off below the same buffer
+(``clknet_eco_2_split_0`` and ``clknet_eco_2_split_1``). At SS the earliest
+are the ungated walker retry and select victim registers on
+``clknet_leaf_197_clk_core_regs``, and the select ``s4_op`` and ``s5_op``
+registers on ``clknet_leaf_196_clk_core_regs`` follow 3.1 ps behind them.
+At FF the earliest are the egress data registers on
+``clknet_leaf_241_clk_core_regs``, and the select way-record registers on
+``clknet_leaf_143_clk_core_regs`` follow 0.3 ps behind. The routed tree
+spreads 100.0 ps at SS. The trim stage brings it to 79.5 ps by giving the
+buffers above the late sinks their SLVT twins and those above the early
+sinks their RVT twins (*Ivy-SFT Flow Table: Specification*, section 8,
+item 9). The margin is discussed in section 9. The latency report
 gives the earliest sink at its early arrival, with on-chip variation, so the
 ``clk_reg`` spread includes the derating, which the ``clk_core`` rows leave
 out. The Liberty views carry the insertion delay that a chip-level tree must
@@ -252,11 +255,11 @@ delay, so that the outputs fall within a cycle of their clock. Mode
 ``shift`` times no reset path (section 4.2).
 
 The reset pins reach the synchronizers and the core clear register with no
-delay chain between, and the final block of run ``land17`` contains none.
+delay chain between, and the final block of run ``land20`` contains none.
 Mode ``shift`` holds both resets released (high) by case analysis, so no
 recovery or removal is timed against the tester's edge, which moves a pin
 with no delay (section 4.2). In mode ``func`` recovery at the core reset
-synchronizer met with 318.0 ps to spare at SS on that block.
+synchronizer met with 317.2 ps to spare at SS on that block.
 
 Test modes
 ==========
@@ -303,10 +306,10 @@ are not on a chain.
 Each stage inverts, because the scan flip-flop (SDFH) shifts from SI to QN.
 A pattern therefore leaves ``scan_out[k]`` inverted once for each stage,
 and inverted overall when the chain length is odd. The chain lengths of run
-``land17``, as stitched at its placement, are listed below.
+``land20``, as stitched at its placement, are listed below.
 
 =====  ============  ==========================
-Chain  Clock         ``land17``
+Chain  Clock         ``land20``
 =====  ============  ==========================
 0      ``clk_core``  1,089
 1      ``clk_core``  1,089
@@ -324,7 +327,7 @@ The lengths and the order of the stages change with each placement. Test
 patterns must be built from the chain file of the delivered layout, which
 the flow writes at placement (``build/flow/scan_chains.txt``, one line per
 stage from ``scan_in`` to ``scan_out``). On the final block of run
-``land17`` the scan-shift check shifted patterns through all nine
+``land20`` the scan-shift check shifted patterns through all nine
 chains with their listed lengths and inversions, compared 2,819 output bits
 and found no error.
 
@@ -384,18 +387,18 @@ clock of its chain or port, which is ``clk_reg`` for the register port,
 Results on the routed block
 ---------------------------
 
-On the final block of run ``land17`` sign-off accepted both constraint
+On the final block of run ``land20`` sign-off accepted both constraint
 files and every port budget at all three corners. In mode ``func`` setup is
-met at every corner, with 3.9 ps to spare at SS, 132.7 ps at TT and
-182.5 ps at FF. The worst path at SS runs from a read data output of the
+met at every corner, with 3.8 ps to spare at SS, 132.1 ps at TT and
+182.3 ps at FF. The worst path at SS runs from a read data output of the
 key-bank SRAM ``u_core.u_way_t0_w1.u_key_bank.u_ram`` into the select
 register ``u_core.u_select.s5_parity_error``, so its slack is an estimate.
 At TT and FF the worst paths start from the 410-ps input budget of the port
 ``dec_ready`` and end in egress registers. Hold is met in both modes at
 every corner, with 4.0 ps to spare at SS, 5.0 ps at TT and 1.2 ps at FF,
 and the worst hold paths are scan shifts between stash entries. Mode
-``shift`` met setup with 664.7 ps to spare at SS and timed no reset path.
-The ``clk_core`` port registers spread 33.2 ps about their mean at SS,
+``shift`` met setup with 663.8 ps to spare at SS and timed no reset path.
+The ``clk_core`` port registers spread 23.1 ps about their mean at SS,
 against 45.5 ps, and none of the 701 registers is over the limit at any
 corner. Paths through the SRAM macros are estimates, because the macros
 have typical-only models.
@@ -413,7 +416,7 @@ shapes at both ends of each M7 strap. Each shape is 0.544 um wide and
 1.08 um long and is flush with the die edge. The straps alternate VSS and
 VDD, 2.7 um apart, so that a pair repeats every 5.4 um.
 
-The strap centres of the final block of run ``land17`` are listed below,
+The strap centres of the final block of run ``land20`` are listed below,
 measured from the west die edge. They are those of the grid re-placement.
 The same positions hold on the north and south edges, and the LEF of the
 delivered layout is the reference for them.
@@ -426,7 +429,7 @@ VDD    5.78 + 5.4 k um, k = 0 to 65        66      132
 Sum                                        133     266
 =====  ==================================  ======  ======
 
-The LEF of run ``land17`` carries these 266 shapes, 67 VSS and 66 VDD on
+The LEF of run ``land20`` carries these 266 shapes, 67 VSS and 66 VDD on
 each of the north and south edges.
 
 Joining the chip grid
@@ -444,8 +447,8 @@ the sign-off figures is given below.
 Quantity                                             VDD       VSS       Run
 ===================================================  ========  ========  ======================
 Limit, 3% of 0.70 V                                  21.0 mV   21.0 mV
-Block, from the strap ends to the cells              14.8 mV   12.8 mV   ``land17``
-Chip, from the supply to the strap ends              6.2 mV    8.2 mV    ``land17``
+Block, from the strap ends to the cells              14.7 mV   12.8 mV   ``land20``
+Chip, from the supply to the strap ends              6.3 mV    8.2 mV    ``land20``
 ===================================================  ========  ========  ======================
 
 The chip grid must meet the requirements below at the block's supply pins.
@@ -456,9 +459,9 @@ The chip grid must meet the requirements below at the block's supply pins.
   has not been analysed.
 * At each shape, VDD must stay within the chip's share of 0.70 V and VSS
   within its share of 0 V at TT while the block draws its full current.
-  The shares above are those of run ``land17``.
+  The shares above are those of run ``land20``.
 * Each rail must carry the block's current, 159 mA at 0.70 V for the
-  111.5 mW of the sustained workload (run ``land17``). The IR analysis loads
+  111.4 mW of the sustained workload (run ``land20``). The IR analysis loads
   every instance with its power from the power check, the 13 SRAMs
   included, so the drop above is for that current. The SRAMs draw 91.7 mW
   together. The power of each SRAM alone was not measured on this block.
@@ -468,7 +471,7 @@ Metal layers
 
 The block uses every layer from M1 to M7, as listed below. Signals route on
 M2 to M7 and clocks on M4 to M7. The power shares are those of the own
-check on run ``land17``.
+check on run ``land20``.
 
 =====  ====================================================================
 Layer  Use in the block
@@ -486,7 +489,7 @@ M7     signals and clocks, straps of 0.544 um in pairs every 5.4 um to both
        long edges (26.36% of the tracks), supply pins at the strap ends
 =====  ====================================================================
 
-In the global routing of run ``land17`` signals used 4.01% of the M7
+In the global routing of run ``land20`` signals used 4.01% of the M7
 resources and 33.62% of the M6 resources. The abstract is written with every
 occupied layer turned into an obstruction over the whole die, so M1 to M7
 are all blocked above the block. The chip routes around the block, not over
@@ -498,7 +501,7 @@ Hand-off views
 
 ``make views`` writes the views below into ``build/views/`` from the final
 database, and none of them is committed. The set on hand was written by
-``make signoff`` from the final block of run ``land17``, whose sign-off
+``make signoff`` from the final block of run ``land20``, whose sign-off
 passed.
 
 .. list-table::
@@ -547,11 +550,11 @@ fails on any error: OpenROAD reads the LEF and the three Liberty files and
 links the netlist, the netlist is timed at SS with its SPEF in both modes,
 and its worst setup slack in mode ``func`` must match the sign-off report
 of the same block within 1 ps, and KLayout reads the GDS. Its log is
-``views_check.log`` in the views folder. On run ``land17`` every view was
-read back, and the worst setup slack was 3.9 ps in both the views and the
+``views_check.log`` in the views folder. On run ``land20`` every view was
+read back, and the worst setup slack was 3.8 ps in both the views and the
 sign-off report.
 
-The leakage of each Liberty view of run ``land17`` and its mean
+The leakage of each Liberty view of run ``land20`` and its mean
 clock-to-output delay are listed below. The mean is taken over the 108
 outputs, from the rise delay of each output's clock arc at the first load
 point of its table, which is 1.44 fF for every output but ``scan_out[8]``
@@ -560,30 +563,29 @@ point of its table, which is 1.44 fF for every output but ``scan_out[8]``
 ======  ==========  ========================
 Corner  Leakage     Mean clock-to-output
 ======  ==========  ========================
-SS      2.4409 mW   417.9 ps
-TT      1.7772 mW   310.8 ps
-FF      1.7374 mW   249.5 ps
+SS      2.4337 mW   419.9 ps
+TT      1.7761 mW   311.9 ps
+FF      1.7367 mW   250.2 ps
 ======  ==========  ========================
 
 The constraint sources are ``flow/constraints/ivy_sft_func.sdc`` and
 ``flow/constraints/ivy_sft_shift.sdc``, which source the sign-off tool's
 port-budget script (``/opt/signoff/sdc.tcl``). The whole sign-off of
-release 1.2's block leaves no item open. ``signoff/pending`` holds one
-row of the project's own, the ``clk_core`` spread of section 9.
+release 1.3's block leaves no item open, and ``signoff/pending`` is empty.
 
 Known limits
 ============
 
 The limits below hold for the views on hand.
 
-* Sign-off passes on the final block of run ``land17``, but the ``clk_core``
-  spread at SS is 91.3 ps and misses the 80-ps target. The latest sinks sit
-  below the tree stage's delay buffers on the branch of the stash gate
-  ``g_entry[16]``. The path from the root to that branch also feeds sinks
-  that are not late, so no buffer on it clocks late sinks alone. The
-  earliest sinks are ungated walker and select registers. Sign-off times the
-  tree as built, and setup, hold, the spread of the port registers and data
-  slew are met at every corner with this spread.
+* Sign-off and the own checks pass on the final block of run ``land20``,
+  but three margins are thin. The ``clk_core`` spread at SS is 79.5 ps,
+  0.5 ps under the 80-ps target, setup at SS has 3.8 ps to spare and hold
+  at FF 1.2 ps. The latest sinks still sit below the tree stage's delay
+  buffers on the branch of the stash gate ``g_entry[16]``. The path from
+  the root to that branch also feeds sinks that are not late, so the target
+  is met by the trim's threshold swaps on the routed tree (section 2), not
+  by the tree as built.
 * The table gives its first ``TABLE_FULL`` at 1,303 flows in the testbench
   run ``+test=full``, short of the 1,500-flow shard that a slice should
   own. *Ivy-SFT Flow Table: Specification*, section 3.5, gives the cause and

@@ -117,3 +117,8 @@ eco_round1_rtl7_land17,eco,-23.0,-154.9,-28.1,,0,,closure_10.rst
 eco_rtl7_land17,eco,-14.9,-14.9,-26.4,,0,,closure_10.rst
 trim_rtl7_land17,trim,3.9,0.0,1.2,,,,closure_10.rst
 final_rtl7_land17,final,3.9,0.0,1.2,,0,8506.3,closure_10.rst
+route_rtl7_land20,route,-71.4,-9195.8,-8.1,0,0,,closure_11.rst
+eco_rtl7_land20,eco,-14.9,-14.9,-26.4,,0,,closure_11.rst
+trim_rtl7_land20,trim,3.8,0.0,1.2,,,,closure_11.rst
+final_rtl7_land20,final,3.8,0.0,1.2,,0,8506.3,closure_11.rst
+final_rtl7_land21,final,3.8,0.0,1.2,,0,8506.3,closure_11.rst

@@ -11,8 +11,8 @@ ivy_sft,exceptions,15
 ivy_sft,hold_slack_ns,0.001172
 ivy_sft,max_delays_ns,0.909
 ivy_sft,period_ns,0.909
-ivy_sft,power_mw,111.466
-ivy_sft,setup_slack_ns,0.003887
+ivy_sft,power_mw,111.393
+ivy_sft,setup_slack_ns,0.003835
 ivy_sft,synth_cells,42010
 ivy_sft,timed_endpoints,38131
 ivy_sft,wire_length_um,733277

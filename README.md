@@ -23,26 +23,21 @@ descriptor pins on the north edge and decision pins on the south edge.
 
 ## Status
 
-The block **passes sign-off and is not yet closed**: one own check misses.
-This round's landing run `land17` (`runs/closure_10.rst`, section 7), one
-uninterrupted `make signoff RECORD=--record` from a clean checkout at
-commit 4f6c122 at 8 threads, ended its whole sign-off **SIGNOFF PASS** (28
-passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable), with setup +3.9 ps at SS, hold +1.2 ps at FF and clock-pin
-slew 53.4 ps at TT. Its own `clk_core` skew check **fails at SS** (91.3 ps
-against 80 ps; 70.5 ps at FF); floorplan, four-state simulation, scan
-shift, SLVT share, power share, GDS layers and every view pass. At that
-commit `make signoff` matched the whole verdict line, so its step summary
-lists the sign-off step as failed beside the own checks although the
-verdict passed; commit 94837bb matches the line's start (section 3).
-`signoff/pending` is empty from the commit after df2a15d on: the skew row
-of the project's own was taken out ahead of the next landing run, since run
-`p21` below passes the skew check. Until a landing run of this flow passes
-it, `land17`'s skew miss above stands.
+The block **is closed**. Landing run `land20` (`runs/closure_11.rst`),
+one uninterrupted `make signoff RECORD=--record` from a clean checkout at
+commit 420ae6e at 8 threads, ended **SIGNOFF PASS** (28 passed; frozen,
+antenna, rebuilt, levels, faults and record not applicable) with rc 0 and
+every own check passing: setup +3.8 ps at SS, hold +1.2 ps at FF,
+`clk_core` skew 79.5 ps at SS and 66.3 ps at FF (limit 80 ps). A repeat
+run `land21` of the same commit gave the same figures. `signoff/pending`
+is empty. Release 1.3 (`runs/release_1_3.rst`) is `land20`'s block:
+`signoff run --release` on it ended **SIGNOFF PASS** (29 passed). The
+margins are thin, and the layout picture is still `land17`'s.
 
 Release 1.2 (`runs/release_1_2.rst`) is `land17`'s block: `signoff run
 --release` on it ended **SIGNOFF PASS** (29 passed), the first release
-whose sign-off passed. The integration notes describe it.
+whose sign-off passed, with the own skew check failing (91.3 ps at SS).
+The integration notes describe release 1.3.
 
 Run `p21` (`runs/closure_10.rst`, section 6), a preview of commit 6ba1b01
 on the ECO database that every landing run of this flow builds (the
@@ -50,9 +45,8 @@ stages ahead of the trim repeat exactly at 8 threads), passed **every
 step** of `make signoff`: SIGNOFF PASS, and the skew check at 79.5 ps at
 SS and 66.3 ps at FF. There the trim's clock step also takes early leaves
 one threshold step slower (commit b8657df), and a capture clock pass is
-judged on setup alone (commit 6ba1b01). No landing run has built 6ba1b01,
-so the closure's bar (one uninterrupted `make signoff` from a clean
-checkout passing every step) is not met yet.
+judged on setup alone (commit 6ba1b01). Landing runs `land20` and `land21` of
+commit 420ae6e, which holds that flow, rebuilt its figures.
 
 This round's trim changes (sections 1 and 2) mend the stash scan hop
 `entry[2482]/QN` to `entry[3416]/SI`, a bare wire, by its clocks: the
@@ -81,28 +75,28 @@ the SRAMs are estimates.
 | Sustained throughput | >= 0.85 descriptors per cycle | 0.921; 0.851 across an epoch change | bench `+test=workload`, `+test=epoch_long`, landing run |
 | Latency without contention | <= 10 cycles | 7 cycles | bench `+test=directed` |
 | Placed instances | about 47,000 | 46,402 at placement; sign-off counts 59,051 placed cells in the final block | `place_rtl6_stash24_m7`; sign-off, landing run |
-| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.1 GHz (909 ps) | +3.9 ps at SS; +132.7 ps at TT, +182.5 ps at FF (run `p21`, not a landing run: +3.8 ps at SS) | sign-off, landing run |
-| Hold, 8 ps | >= 0 | +1.2 ps at FF, +4.0 ps at SS, +5.0 ps at TT (run `p21`, not a landing run: the same) | sign-off, landing run |
+| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.1 GHz (909 ps) | +3.8 ps at SS; +132.1 ps at TT, +182.3 ps at FF | sign-off, landing run |
+| Hold, 8 ps | >= 0 | +1.2 ps at FF, +4.0 ps at SS, +5.0 ps at TT | sign-off, landing run |
 | clk_reg | 200 MHz, asynchronous | met | sign-off, landing run |
-| Scan shift mode | 100 MHz, resets held released | setup met (+664.7 ps at SS); hold as in mode func (+1.2 ps at FF) | sign-off, landing run |
+| Scan shift mode | 100 MHz, resets held released | setup met (+663.8 ps at SS); hold as in mode func (+1.2 ps at FF) | sign-off, landing run |
 | Port budgets | 410 ps in, 360 ps out, 2.5 ns register port | in the SDC, accepted by sign-off | sign-off, landing run |
-| Port-register skew | within 5% of the period of the mean | 33.2 ps against 45.5 ps (run `p21`: 23.1 ps) | sign-off, landing run |
+| Port-register skew | within 5% of the period of the mean | 23.1 ps against 45.5 ps | sign-off, landing run |
 | Outline | 361.263 x 120.421 um (43,504 um2) | met | sign-off goal, landing run |
 | Pin sides | north, south, west as specified | pass | `check_floorplan`, landing run |
-| Layers | M1 to M7 only | no GDS shape above M7 (882,585 shapes on 39 layers) | `make gds-layers`, landing run |
+| Layers | M1 to M7 only | no GDS shape above M7 (882,877 shapes on 39 layers) | `make gds-layers`, landing run |
 | Power share of M6 and M7 tracks | <= 30% | 16.95% and 26.36% | `make power-share`, landing run |
-| Power | (recorded) | 111.5 mW at the workload, TT | sign-off, landing run |
-| Static IR drop | <= 3% per rail | 2.11% (14.8 mV) on the worse rail, fed at the M7 supply pins | sign-off, landing run |
-| clk_core skew | <= 80 ps | **91.3 ps at SS: not met**; 70.5 ps at FF (run `p21`, not a landing run: 79.5 ps at SS, 66.3 ps at FF, met) | `scripts/clock_skew.tcl`, landing run |
+| Power | (recorded) | 111.4 mW at the workload, TT | sign-off, landing run |
+| Static IR drop | <= 3% per rail | 2.11% (14.7 mV) on the worse rail, fed at the M7 supply pins | sign-off, landing run |
+| clk_core skew | <= 80 ps | 79.5 ps at SS, 66.3 ps at FF, met | `scripts/clock_skew.tcl`, landing run |
 | Clock-pin slew at TT | <= 60 ps | 53.4 ps, met | sign-off, landing run |
 | Data slew | <= 320 ps | met at every corner | sign-off, landing run |
-| SLVT share | <= 32% of instances | 9.74% on the final block (run `p21`: 9.65%) | `make slvt-share`, landing run |
+| SLVT share | <= 32% of instances | 9.65% on the final block | `make slvt-share`, landing run |
 | Global-route overflow, router violations | 0 | 0 and 0 | landing run |
 | DRC, LVS | clean | pass (LVS traces metal to the cells' pins, since the kit has no LVS deck; the DRC deck ran on sign-off's sample of windows) | sign-off, landing run |
 
-"Landing run" is run `land17` of `runs/closure_10.rst`, section 7 (one
-uninterrupted `make signoff` from a clean checkout at commit 4f6c122,
-release 1.2).
+"Landing run" is run `land20` of `runs/closure_11.rst`, section 1 (one
+uninterrupted `make signoff` from a clean checkout at commit 420ae6e,
+release 1.3).
 
 The known weaknesses are these:
 
@@ -164,7 +158,7 @@ The known weaknesses are these:
   a split leaf of an overloaded gate branch (a BUFx12f feeding 13 leaves
   over 70 um) and its clock arrives 64 ps after the launch clock at FF
   (`runs/closure_9.rst`, section 4). The trim now mends it by the two
-  clocks (+1.2 ps in `land17`, `runs/closure_10.rst`, sections 1 and 2);
+  clocks (+1.2 ps in `land17` and `land20`, `runs/closure_10.rst`, sections 1 and 2);
   the overloaded branch itself is unchanged.
 - The SRAM clock pins face the die edges, so their buffers stand 6 to 52
   um from the pins.
@@ -240,9 +234,9 @@ The known weaknesses are these:
   passed the bench when run on past those edges. An asynchronous set on that
   flip-flop from `rst_core_n` would remove the window; the RTL is frozen and
   this was not changed.
-- The hand-off views of release 1.2 come from a block whose sign-off
-  passed and whose own skew check failed (91.3 ps at SS). The GDS holds no
-  SRAM layout, because the kit has none.
+- The margins of release 1.3 are thin: 0.5 ps of skew at SS, 1.2 ps of
+  hold at FF and 3.8 ps of setup at SS. The views' GDS holds no SRAM
+  layout, because the kit has none.
 
 ## Layout of the repository
 
