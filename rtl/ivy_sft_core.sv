@@ -60,6 +60,7 @@ module ivy_sft_core
   // Stage registers
   // --------------------------------------------------------------------------
   op_t                              s3_op;
+  logic [3:0]                       s3_idle_limit;
   op_kind_t                         s4_kind;
   logic [KEY_BITS-1:0]              s4_key;
   logic [TABLES-1:0][7:0]           s4_bucket;
@@ -94,6 +95,7 @@ module ivy_sft_core
   logic [STASH_DEPTH-1:0]           retry_select;
   logic [KEY_BITS-1:0]              retry_key;
   logic [TABLES-1:0][7:0]           retry_bucket;
+  logic [3:0]                       idle_limit;
 
   // ways
   logic [WAYS-1:0]                  way_hit;
@@ -203,6 +205,7 @@ module ivy_sft_core
     .retry_key         (retry_key),
     .retry_bucket      (retry_bucket),
     .epoch             (epoch),
+    .idle_limit        (idle_limit),
     .forced_grant      (forced_grant),
     .step_grant        (step_grant),
     .relocation_busy   (relocation_busy),
@@ -212,6 +215,7 @@ module ivy_sft_core
     .s4_kind           (s4_kind),
     .s5_kind           (s5_op.kind),
     .s3_op             (s3_op),
+    .s3_idle_limit     (s3_idle_limit),
     .way_read          (way_read),
     .way_clear         (way_clear)
   );
@@ -231,6 +235,7 @@ module ivy_sft_core
     .rst             (rst),
     .aging_enable    (aging_enable),
     .epoch_cycles    (epoch_cycles),
+    .idle_epochs     (idle_epochs),
     .stash_valid     (stash_valid),
     .relocation_busy (relocation_busy),
     .forced_request  (forced_request),
@@ -241,6 +246,7 @@ module ivy_sft_core
     .sweep_index     (sweep_index),
     .retry_select    (retry_select),
     .epoch           (epoch),
+    .idle_limit      (idle_limit),
     .sweep_done      (sweep_done)
   );
 
@@ -548,8 +554,8 @@ module ivy_sft_core
   ) u_select (
     .clk               (clk),
     .rst               (rst),
-    .idle_epochs       (idle_epochs),
     .s3_op             (s3_op),
+    .s3_idle_limit     (s3_idle_limit),
     .s4_kind           (s4_kind),
     .s4_key            (s4_key),
     .s4_bucket         (s4_bucket),

@@ -41,6 +41,7 @@ module ivy_sft_issue
   input  logic [KEY_BITS-1:0]          retry_key,
   input  logic [TABLES-1:0][7:0]       retry_bucket,
   input  logic [3:0]                   epoch,
+  input  logic [3:0]                   idle_limit,
   output logic                         forced_grant,
   output logic                         step_grant,
 
@@ -54,6 +55,7 @@ module ivy_sft_issue
 
   // S3 operation
   output op_t                          s3_op,
+  output logic [3:0]                   s3_idle_limit,
   output logic                         way_read,
   output logic                         way_clear
 );
@@ -188,6 +190,7 @@ module ivy_sft_issue
     held.path_usable <= next.path_usable;
     held.epoch       <= next.epoch;
     held.victim      <= next.victim;
+    s3_idle_limit    <= idle_limit;
   end
 
   // the pending write takes the banks and leaves a bubble in S4

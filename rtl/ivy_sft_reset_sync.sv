@@ -21,8 +21,14 @@ module ivy_sft_reset_sync (
   end
 
   // Reset tree stage
-  always_ff @(posedge clk) begin
-    tree_q <= ~sync_q[1];
+  // Set by the pin as well, so that no logic acts at the first edge after
+  // the fall. At the release its data input still reads 1, so the removal
+  // of the set has no recovery hazard.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      tree_q <= 1'b1;
+    else
+      tree_q <= ~sync_q[1];
   end
 
   // The tester drives the reset pin straight through in test mode, so that

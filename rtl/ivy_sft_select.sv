@@ -9,10 +9,10 @@ module ivy_sft_select
 ) (
   input  logic                              clk,
   input  logic                              rst,
-  input  logic [3:0]                        idle_epochs,
 
   // S3 to S4
   input  op_t                               s3_op,
+  input  logic [3:0]                        s3_idle_limit,
   output op_kind_t                          s4_kind,
   output logic [KEY_BITS-1:0]               s4_key,
   output logic [TABLES-1:0][7:0]            s4_bucket,
@@ -101,7 +101,7 @@ module ivy_sft_select
     s4_op.path_usable <= s3_op.path_usable;
     s4_op.epoch       <= s3_op.epoch;
     s4_op.victim      <= s3_op.victim;
-    s4_idle_mask      <= idle_stamps(s3_op.epoch, idle_epochs);
+    s4_idle_mask      <= idle_stamps(s3_op.epoch, s3_idle_limit);
     s4_ahead_match    <= s3_op.key == s5_op.key;
   end
 

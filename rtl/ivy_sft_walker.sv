@@ -13,6 +13,7 @@ module ivy_sft_walker
   // control
   input  logic                        aging_enable,
   input  logic [31:0]                 epoch_cycles,
+  input  logic [3:0]                  idle_epochs,
   input  logic [STASH_DEPTH-1:0]      stash_valid,
   input  logic                        relocation_busy,
 
@@ -27,6 +28,7 @@ module ivy_sft_walker
 
   // status
   output logic [3:0]                  epoch,
+  output logic [3:0]                  idle_limit,
   output logic                        sweep_done
 );
 
@@ -73,6 +75,18 @@ module ivy_sft_walker
       epoch <= '0;
     else if (advance)
       epoch <= epoch + 4'd1;
+  end
+
+  // Idle limit in use
+  // A raise steps in with the epoch, one per advance, so that the age of an
+  // entry and the limit rise together and no idle entry reads as live again.
+  always_ff @(posedge clk) begin
+    if (local_reset)
+      idle_limit <= ivy_sft_reg_pkg::IDLE_EPOCHS_RESET;
+    else if (idle_epochs < idle_limit)
+      idle_limit <= idle_epochs;
+    else if (advance && idle_limit != idle_epochs)
+      idle_limit <= idle_limit + 4'd1;
   end
 
   // --------------------------------------------------------------------------
