@@ -85,8 +85,13 @@ module ivy_sft_reg_block
   // --------------------------------------------------------------------------
   // Reset tree stage
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    rst_q <= rst;
+  // Set together with the block's reset, so that no access is performed at
+  // the first edge after rst_core_n falls.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      rst_q <= 1'b1;
+    else
+      rst_q <= 1'b0;
   end
 
   // --------------------------------------------------------------------------
