@@ -8,7 +8,7 @@ FLOW           := $(MAKE) --no-print-directory -f flow/Makefile
 PLACED         := build/flow/place.odb
 
 .PHONY: ci function bench model tech synth floorplan place check-floorplan early clean \
-        own-checks xcheck scan-shift slvt-share power-share \
+        own-checks xcheck scan-shift slvt-share power-share start-state \
         final signoff signoff-run final-checks skew gds-layers views views-check
 
 # ------------------------------------------------------------------------------
@@ -62,6 +62,10 @@ slvt-share: place
 
 power-share: place
 	POWER_SHARE_INPUT=$(CHECK_DB) openroad -no_init -exit -threads 1 scripts/power_share.tcl
+
+# Directed bench from random start-up states, seeds 1 to 20
+start-state:
+	bash scripts/start_state.sh $(CHECKS)/start_state
 
 # ------------------------------------------------------------------------------
 # Layout to GDS, sign-off and hand-off views

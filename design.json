@@ -70,12 +70,12 @@
       "+test=full +phase_ps=600",
       "+test=aging +phase_ps=2100",
       "+test=regs +phase_ps=4400",
-      "+test=reset_core +phase_ps=300",
-      "+test=reset_reg +phase_ps=2900",
+      "+test=reset_core,reset_core_sweep +phase_ps=300",
+      "+test=reset_reg,reset_reg_request +phase_ps=2900",
       "+test=reset_both +phase_ps=1700",
       "+test=workload",
       "+test=epoch_long +phase_ps=3300",
-      "+test=idle_stash +phase_ps=3900"
+      "+test=idle_stash,idle_raise +phase_ps=3900"
     ]
   },
   "spec": "doc/spec.rst",

@@ -338,11 +338,12 @@ version of the specification left open.
      - serious
      - The ``clk_reg`` side holds completion while its copy of
        ``rst_core_n``, from a third reset synchronizer
-       (``u_rst_core_reg_sync``), is asserted. The core side counts as in
-       reset from when its reset tree reaches it. An access performed in
-       that gap of up to two ``clk_core`` cycles is undone by the clear, and
-       its request, still held, is performed again after the clear. The
-       core's read-data hold register and the captured address and data
+       (``u_rst_core_reg_sync``), is asserted. The tree stage of each reset
+       synchronizer and the reset stage of the core register block are set
+       by the reset pin, so the hold starts at the fall and the core
+       performs no access while ``rst_core_n`` is low. An access performed
+       just before the fall is undone by the clear, and its request, still
+       held, is performed again after the clear. The core's read-data hold register and the captured address and data
        carry no reset, because a reset there would hand the master cleared
        data with an acknowledge already in the synchronizer. The wait for
        ``reg_ack`` is bounded by the 9th ``clk_reg`` edge, and the

@@ -53,6 +53,10 @@ runs from ``scan_in[k]`` to ``scan_out[k]`` (chains 0 to 7 on
 ``clk_core``, chain 8 on ``clk_reg``). ``test_mode`` high also lets the
 raw reset pins drive the internal resets.
 
+``clk_reg`` may be stopped while no register access is in flight, also
+across a core reset. ``clk_core`` may be stopped while both resets are
+released and no descriptor, decision or register access is in flight.
+
 Descriptor and decision links
 -----------------------------
 
@@ -72,11 +76,14 @@ which loses the decisions of the descriptors in flight.
 
 A descriptor whose S3 slot is not taken by another op leaves 7 cycles after
 its acceptance when the decision queue is empty and ``dec_ready`` is high,
-and no later than 10 cycles. Writes, relocations, walker slots and
-path-table register accesses can each delay a descriptor by one cycle. A
-low ``dec_ready`` stops the decisions, and once the eight-entry queue and
-the pipeline are full, ``desc_ready`` falls. No decision is lost or
-reordered by a low ``dec_ready``.
+and no later than 10 cycles. Seven cycles means that the decision is
+transferred at the 7th ``clk_core`` edge after the edge that accepted the
+descriptor. Writes, relocations, walker slots and path-table register
+accesses can each delay a descriptor by one cycle. A low ``dec_ready``
+stops the decisions, and once the eight-entry queue and the pipeline are
+full, ``desc_ready`` falls. With ``dec_ready`` held low from an empty
+pipeline, this happens after 12 descriptors (eight in the queue and four
+ahead of S3). No decision is lost or reordered by a low ``dec_ready``.
 
 Words
 =====
@@ -340,13 +347,16 @@ Address            Name                    Access  Reset          Content
 =================  ======================  ======  =============  ===========================================
 
 ``IDLE_EPOCHS`` takes ``reg_wdata[3:0]``, and a value below 2 is stored as
-2 and a value of 15 as 14. ``SWEEP_DONE`` is high when all 256 steps of a
-sweep have issued since the last epoch advance. ``INIT_DONE`` always reads 1
-through the port, because no access completes before it. ``PATH[n]`` is at
-address 0x0100 + n and is cleared by the clear sequencer after a core
-reset, so every path is disabled until it is written. A ``PATH[n]`` access
-takes the path-table port for one cycle, and the descriptor in S1 waits
-that cycle.
+2 and a value of 15 as 14. It reads back the value held. The idle test
+uses the idle limit in use, which follows ``IDLE_EPOCHS`` at once when the
+held value is lower and by one step at each epoch advance when it is
+higher (*Ivy-SFT Flow Table: Specification*, section 4). ``SWEEP_DONE`` is
+high when all 256 steps of a sweep have issued since the last epoch
+advance. ``INIT_DONE`` always reads 1 through the port, because no access
+completes before it. ``PATH[n]`` is at address 0x0100 + n and is cleared
+by the clear sequencer after a core reset, so every path is disabled until
+it is written. A ``PATH[n]`` access takes the path-table port for one
+cycle, and the descriptor in S1 waits that cycle.
 
 Counters
 --------
@@ -379,8 +389,10 @@ Address  Name                      Counts, at each
 =======  ========================  ==========================================================
 
 Stash retries move entries without counting. A walker step can add up to
-6 plus ``STASH_DEPTH`` to ``CNT_AGED_OUT`` in one cycle. An idle entry that
-an insert reuses is not counted as aged out.
+6 plus ``STASH_DEPTH`` to ``CNT_AGED_OUT`` in one cycle. Only walker steps
+count toward ``CNT_AGED_OUT``. An idle entry that another op writes over or
+drops is not counted, for example one reused by an insert or a stash retry,
+or an idle stash entry reserved by ``FWD_DISPLACE``.
 
 Resets at the ports
 ===================
@@ -419,11 +431,11 @@ A core reset has the outcomes below.
   and the stash are emptied.
 * A register request is neither performed nor acknowledged before
   ``INIT_DONE``. The register side holds ``reg_ack`` back while its own
-  ``clk_reg`` copy of ``rst_core_n`` is asserted. A request held across the
-  core reset, or raised in the first cycle after its release, is performed
-  after the clear. It is performed once, or twice if it had already been
-  performed before the reset or in the first two ``clk_core`` cycles after
-  ``rst_core_n`` fell.
+  ``clk_reg`` copy of ``rst_core_n`` is asserted, which is from the fall of
+  the pin until the third ``clk_reg`` edge after its rise. A request held
+  across the core reset, or raised in the first cycle after its release, is
+  performed after the clear. It is performed once, or twice if it had
+  already been performed before the reset.
   A repeated write has the same effect, and a read returns the value after
   the reset.
 
@@ -436,9 +448,9 @@ A register reset has the outcomes below.
 * After the release, a request is accepted once the register side's
   synchronized copy of the core acknowledge reads low, which takes at least
   2 ``clk_reg`` cycles. A request raised in the first cycle after the
-  release is therefore accepted late and then completes within the bounds
-  of section 3.1. A ``reg_req`` still held high from before the reset is
-  taken as a new request.
+  release is therefore accepted late, and its ``reg_ack`` rises by the 9th
+  ``clk_reg`` edge after the release. A ``reg_req`` still held high from
+  before the reset is taken as a new request.
 
 In test, ``rst_core_n`` and ``rst_reg_n`` must both be held high while
 ``scan_en`` is high. Mode ``shift`` is timed with both resets held released,
@@ -472,8 +484,8 @@ S5.
        refused as it would be in turn.
    * - Register write to a path in use
      - Descriptors accepted after ``reg_ack`` rises use the new word.
-       Descriptors accepted before ``reg_req`` rose and still in flight may
-       use either word (order free).
+       Descriptors accepted before ``reg_ack`` rises may use either word
+       (order free).
    * - Hop count changed on a live path
      - The recorded returns of its flows are remapped with a hit status. From
        H = 4 to H = 3, a return at hop 0 is forced to the instance of forward
@@ -486,8 +498,11 @@ S5.
    * - Counter write with a count in the same cycle
      - The write wins, and the count of that cycle is lost.
    * - Control write while traffic flows
-     - ``CONTROL``, ``IDLE_EPOCHS`` and ``EPOCH_CYCLES`` apply to ops issued
-       after the core performs the write. Ops in flight may use either value
+     - ``CONTROL`` and ``EPOCH_CYCLES`` apply to ops issued after the core
+       performs the write. ``IDLE_EPOCHS`` moves the idle limit in use as
+       given in section 3.2. A value below the limit applies to the ops
+       issued from the cycle after the write, and a higher one is reached
+       one step per epoch advance. Ops in flight may use either value
        (order free).
    * - Walker against a refresh or insert at the same entry
      - The refresh or insert wins. An invalidation is decided in S5 on the

@@ -120,17 +120,17 @@ cycle without a pending write. The S2 handshake
 (``op_ready``) and ``desc_ready`` therefore come from flip-flops and not
 from the S5 decision of the same cycle. That path was about 1.1 ns deep
 when the S2 op was issued directly. A descriptor takes its egress credit
-and each op samples the epoch when it enters the register.
+when it enters the register.
 
 Latency and flow control
 ------------------------
 
 A descriptor that finds S3 free and the egress queue empty leaves seven
-cycles after it is accepted, so the holding register adds no cycle without
-contention. The cap is 10 cycles without contention.
-Contention comes from writes and other ops that take its S3 slot, from
-register accesses to the path table (section 5) and from a low
-``dec_ready``.
+cycles after it is accepted, at the 7th ``clk_core`` edge after the
+accepting edge, so the holding register adds no cycle without contention.
+The cap is 10 cycles without contention. Contention comes from writes and
+other ops that take its S3 slot, from register accesses to the path table
+(section 5) and from a low ``dec_ready``.
 
 ``dec_ready`` only pops the egress queue. When the queue holds its eight
 decisions, the credit rule stops issue at S3, S2 to S0 fill, and
@@ -199,10 +199,11 @@ A new entry is placed by the first of the rules below that applies.
    lowest-numbered free way (``FWD_INSERT``).
 #. If the relocation register is empty and some stash entry is free and
    unreserved, the entry takes the slot of the table-0 way at the
-   round-robin pointer RR0. RR0 steps 0, 1, 2, 0 and advances after each
-   displacement out of table 0. The resident entry (the victim) moves to
-   the relocation register, and the lowest free stash entry is reserved for
-   it (``FWD_DISPLACE``).
+   round-robin pointer RR0. Each table has its own pointer (RR0, RR1),
+   which is 0 after a core reset and steps 0, 1, 2, 0 after each eviction
+   out of its table, by ``FWD_DISPLACE`` or by a relocation op. The
+   resident entry (the victim) moves to the relocation register, and the
+   lowest free stash entry is reserved for it (``FWD_DISPLACE``).
 #. If a stash entry is free and unreserved, the entry goes to the lowest
    such stash entry (``FWD_STASH``). This is the case of a second
    displacement while one is in flight. It does not stall, so it cannot
@@ -210,7 +211,8 @@ A new entry is placed by the first of the rules below that applies.
 #. Otherwise the status is ``TABLE_FULL``. Nothing is written, and no
    resident flow is dropped.
 
-A stash entry is free when it is invalid or idle.
+A stash entry is free when it is invalid or idle. Reserving an idle stash
+entry drops it.
 
 Relocation and stash retry
 --------------------------
@@ -222,7 +224,7 @@ relocation is in flight at a time. A relocation op reads the victim's two
 buckets like a lookup, and in S5 it does one of the following.
 
 * If the victim's bucket in the other table has a free way, the victim is
-  written there and the register empties.
+  written there in the lowest-numbered free way, and the register empties.
 * Otherwise, if the move count is below ``MAX_MOVES`` (8), the way at that
   table's round-robin pointer is evicted onward. The victim is written in
   its place, and the evicted entry becomes the new victim with that table
@@ -239,14 +241,15 @@ A landing in a bank costs two slots (the read and the write), and a
 landing in the stash costs the read only. The reserved stash entry is
 released when the victim lands in a bank.
 
-In free cycles while the relocation register is empty and
-``CONTROL.AGING_EN`` is 1, the walker
-alternates sweep steps with retries of valid stash entries, taken round
-robin. A retry reads the entry's two buckets. If one has a free way (chosen
-as for an insert), the entry is written there and its stash entry is freed.
-A retry and a relocation op read the live stash entry or relocation
-register in their S5, so an update made to the entry while the op is in
-flight moves with it.
+In free cycles while ``CONTROL.AGING_EN`` is 1, the walker alternates sweep
+steps with retries of valid stash entries. The retries take the valid
+entries in index order, from the entry after the last one tried (entry 0
+after a core reset), and a retry issues only while the relocation register
+is empty. A retry reads the entry's two buckets. If one has a free way
+(chosen as for an insert), the entry is written there and its stash entry
+is freed. A retry and a relocation op read the live stash entry or
+relocation register in their S5, so an update made to the entry while the
+op is in flight moves with it.
 
 Hazards
 -------
@@ -285,8 +288,9 @@ live in S4, which covers the changes decided up to c-1, and applies in its
 S5 the change decided at c (a stash entry written or cleared, the
 relocation register loaded or emptied).
 
-Each op samples the epoch when it enters the S3 holding register and uses
-that value for its idle test and its stamps.
+Each op samples the epoch and the idle limit in use (section 4) together
+when it enters the S3 holding register, and uses them for its idle test and
+its stamps.
 
 The RTL or the testbench asserts that no key has more than one live hit over
 all places, and that the relocation register and its reserved stash entry
@@ -424,22 +428,22 @@ workload the fill stays between 54% and 66% (section 14).
 Aging
 =====
 
-The block keeps a 4-bit epoch E. An entry is idle when
-``(E - stamp) mod 16`` is at least ``IDLE_EPOCHS``. An idle entry counts as
+The block keeps a 4-bit epoch E and an idle limit in use L. An entry is
+idle when ``(E - stamp) mod 16`` is at least L. An idle entry counts as
 free for an insert and as a miss for a lookup, so reclaiming it costs no
 extra write (lazy reclaim).
 
 The epoch advances when at least ``EPOCH_CYCLES`` cycles have passed since
 the last advance and a full sweep has finished since then.
-``EPOCH_CYCLES`` resets to 2^20 (a value of 0 acts as 1). After each
-advance a new sweep starts at bucket index 0. Only sweep steps issued after
-the last advance count toward the next one, and the sweep is marked done
-when its last step (index 255) issues at S3. A step still in flight across
-an advance sampled the old epoch, and if it were counted toward the next
-advance, an entry that turned idle at the new epoch could age on unswept
-until a dead flow read as live again. Once a sweep has finished, the
-walker makes no more sweep steps until the next advance, and stash retries
-go on.
+``EPOCH_CYCLES`` resets to 2^20 (a value of 0 acts as 1). After the clear
+and after each advance a new sweep starts at bucket index 0. Only sweep
+steps issued after the last advance count toward the next one, and the
+sweep is marked done when its last step (index 255) issues at S3. A step
+still in flight across an advance sampled the old epoch, and if it were
+counted toward the next advance, an entry that turned idle at the new
+epoch could age on unswept until a dead flow read as live again. Once a
+sweep has finished, the walker makes no more sweep steps until the next
+advance, and stash retries go on.
 
 A sweep step reads bucket index i of both tables in one slot. In its S5 it
 invalidates every way at index i that is valid and idle, in one write slot
@@ -455,20 +459,42 @@ unfinished, the walker also takes one forced issue slot in every 64 cycles,
 whatever the traffic. ``CONTROL.AGING_EN = 0`` stops the sweep, the forced
 slot, the epoch advance and the stash retries.
 
-``IDLE_EPOCHS`` lies between 2 and 14 (writes are clamped into that range,
-and it resets to 4). An entry stamped in epoch e turns idle when the epoch
-reaches e + ``IDLE_EPOCHS``. Because the stamp may have been written at any
-time within epoch e, the true idle time lies between ``IDLE_EPOCHS`` - 1
-and ``IDLE_EPOCHS`` epochs, and an epoch lasts at least ``EPOCH_CYCLES``.
-The lower bound of 2 keeps a flow hit in the last cycle of an epoch alive
-across the next advance. The upper bound of 14 keeps stamps from aliasing.
-The epoch advances only after a full sweep, so an idle entry is
-invalidated within one epoch of turning idle, or within two if a relocation
-carried it from an unswept bucket to a swept one during the sweep. Its age
-then never exceeds ``IDLE_EPOCHS`` + 1, which is at most 15 and still reads
-as idle. A victim sees at most one advance while it is in flight, because
-advances are at least 256 cycles apart and a relocation chain lasts at most
-about 40 cycles.
+``IDLE_EPOCHS`` holds the written value, clamped into 2 to 14, and L
+follows it by the rules below. Both are 4 after a core reset.
+
+* A write below L lowers L to the written value in the next cycle, so the
+  ops issued after that cycle use it.
+* A write above L leaves L in place. At each epoch advance while L is
+  below ``IDLE_EPOCHS``, L steps up by one together with the epoch, until
+  it reaches ``IDLE_EPOCHS``.
+
+Because each op samples E and L together (section 3.4), the age of an
+entry and L rise together, and a raise never changes whether an entry is
+idle. An entry that has turned idle therefore stays idle until it is
+reclaimed, and a flow with a new live entry never has an older idle entry
+brought back beside it. A raise by n takes n advances to take full effect.
+While ``CONTROL.AGING_EN`` is 0 there are no advances, so a raise waits.
+
+With L steady, an entry stamped in epoch e turns idle when the epoch
+reaches e + L. Because the stamp may have been written at any time within
+epoch e, the true idle time lies between L - 1 and L epochs, and an epoch
+lasts at least ``EPOCH_CYCLES``. The lower bound of 2 keeps a flow hit in
+the last cycle of an epoch alive across the next advance.
+
+The upper bound of 14 keeps stamps from aliasing. An entry turns idle
+either at an advance that leaves L in place, when its age equals L and is
+at most 14, or at a write that lowers L, when its age is below the old L
+and so at most 13. A raise step never makes an entry idle or live. A sweep
+starts at each advance, and the epoch advances only after a full sweep. An
+entry that turns idle at an advance is therefore invalidated before the
+next advance, and one that turns idle at a write before the second advance
+after it. A relocation that carries an idle entry from an unswept bucket to
+a swept one during a sweep delays its invalidation by at most one more
+advance. The age of an idle entry thus never exceeds 15 (14 + 1, or
+13 + 2), and it still reads as idle under any L from 2 to 14. A victim
+sees at most one advance while it is in flight, because advances are at
+least 256 cycles apart and a relocation chain lasts at most about 40
+cycles.
 
 Register port
 =============
@@ -506,23 +532,49 @@ synchronizer, which the register-port model shows when
 Resets
 ======
 
-Each reset is active low, asserts asynchronously and releases through a
-two-flop reset synchronizer in its own domain. ``rst_core_n`` also passes a
+Each reset is active low and passes a reset synchronizer in its own
+domain, which holds two synchronizer flip-flops and a reset-tree stage.
+The reset pin sets all three asynchronously, so the synchronized reset
+asserts as soon as the pin falls. The release is synchronous, and the
+synchronized reset stays asserted until the third edge of the domain's
+clock after the pin rises (two synchronizer stages and the tree stage).
+The synchronizer flip-flops hold 0 for two edges after the release, so the
+tree stage's data input still reads 1 when its asynchronous set is removed,
+and the tree stage has no recovery hazard. ``rst_core_n`` also passes a
 third synchronizer on ``clk_reg`` (``u_rst_core_reg_sync``), which gives
-the register side its own copy of the core reset. Only the reset synchronizers
-use flip-flops with an asynchronous reset. The functional flip-flops have
-synchronous resets or none, because the ASAP7 scan flip-flop has no reset
-pin. In ``clk_core`` the synchronized reset reaches them through a
-two-stage tree of flip-flops, because one cycle cannot span the strip with
-that fanout. The ``clk_reg`` flip-flops take their synchronized reset
-directly. Clock-gate enables are ORed with the synchronized reset, so gated
-flip-flops see it. With ``test_mode`` high, the raw reset pin drives the
-synchronized reset, so the tester controls the resets.
+the register side its own copy of the core reset.
+
+Only the reset synchronizers and the reset stage of the core register block
+use flip-flops with an asynchronous set or reset. The functional flip-flops
+have synchronous resets or none, because the ASAP7 scan flip-flop has no
+reset pin. The ``clk_reg`` flip-flops take their synchronized reset
+directly. A register request is accepted only at a ``clk_reg`` edge at
+which the register side's reset is released, and completed only at an edge
+at which the ``clk_reg`` copy of the core reset is released. Therefore no
+``clk_reg`` logic acts on a request or a completion at an edge while its
+reset pin is low. In ``clk_core`` the synchronized reset reaches the
+functional flip-flops through a second tree stage of flip-flops without
+reset, because one cycle cannot span the strip with that fanout. The
+pipeline therefore still acts at the first edge after the pin falls and is
+reset from the second. Its changes to the tables are undone by the clear,
+and the ports are held by the raw pins (below). The core register block's
+stage is set together with the synchronized reset, so the core performs no
+register access at an edge while ``rst_core_n`` is low. Clock-gate enables
+are ORed with the reset, so gated flip-flops see it. With ``test_mode``
+high, the raw reset pin drives the synchronized reset, so the tester
+controls the resets.
+
+When a pin falls close to a clock edge, a flip-flop whose synchronous reset
+input changes within its setup and hold window may settle to either value.
+Both are legal, because the fall and the edge are then simultaneous. The
+reset is held for at least its minimum length, so the following edges set
+every flip-flop to its reset value, and an acknowledge that settles high at
+that edge belongs to an access completed before the reset.
 
 ``desc_ready`` and ``dec_valid`` are ANDed with the raw ``rst_core_n`` pin,
 and ``reg_ack`` with the raw ``rst_reg_n`` pin. They fall at once when the
 reset asserts, because the synchronous reset reaches their flip-flops only
-a few edges later. No port accepts a transfer while the logic behind it is
+at a later edge. No port accepts a transfer while the logic behind it is
 in reset.
 
 Core reset alone
@@ -530,10 +582,11 @@ Core reset alone
 
 While ``rst_core_n`` is low, all ``clk_core`` state is reset. This covers
 the pipeline, the egress queue, the stash, the write buffer, the relocation
-register, the walker, the epoch (to 0), the counters (to 0), ``CONTROL``,
-``IDLE_EPOCHS`` and ``EPOCH_CYCLES`` (to their reset values), and the core
-side of the register port (acknowledge low). The decisions of descriptors
-in flight are lost, and the master must resend those descriptors.
+register, the walker, the epoch and the counters (to 0), ``CONTROL``,
+``IDLE_EPOCHS``, the idle limit in use and ``EPOCH_CYCLES`` (to their
+reset values), and the core side of the register port (acknowledge low).
+The decisions of descriptors in flight are lost, and the master must
+resend those descriptors.
 
 The release reaches the functional flip-flops four cycles later. The clear
 sequencer then writes zeros to the six key banks and the path table at
@@ -542,21 +595,20 @@ indices 0 to 255, which takes 256 cycles. ``INIT_DONE`` then rises, and
 release. The action banks are not cleared, because an entry with a zero key
 word is invalid and its action word is not used.
 
-The register side is not reset, but it holds completion while its
-``clk_reg`` copy of ``rst_core_n`` is asserted. Without that hold, a write
-acknowledged in the few edges before the reset tree reached the core's
-state machine was undone by the clear, while ``reg_ack`` still reached the
-master before ``INIT_DONE``. The core side counts as in reset from the edge
-at which its reset tree reaches it. An access performed in the gap before
-that edge, of up to two ``clk_core`` cycles, is undone by the clear like
-any access performed just before the reset, and its request, still held by
-the ``clk_reg`` side, is performed again after the clear.
+The register side is not reset, but it completes no access while its
+``clk_reg`` copy of ``rst_core_n`` is asserted, from the fall of the pin
+until the third ``clk_reg`` edge after its rise. The core side performs no
+access from the fall of the pin. An access performed just before the reset
+is undone by the clear, and its request, still held by the ``clk_reg``
+side, is performed again after the clear. Because of the hold,
+every access acknowledged to the master was performed either before the
+reset or after the clear.
 
 After the reset, a register access is neither performed nor acknowledged
-before ``INIT_DONE``. A request that is held across the core reset is performed
-after the clear, once, or twice if it had already been performed before the
-reset. A repeated write has the same effect, and reads have no side
-effects.
+before ``INIT_DONE``. A request that is held across the core reset is
+performed after the clear, once, or twice if it had already been performed
+before the reset. A
+repeated write has the same effect, and reads have no side effects.
 
 Register reset alone
 --------------------
@@ -1160,8 +1212,12 @@ Run                     Content
 ``+test=regs``          register accesses under back-to-back returns and
                         with ``dec_ready`` low
 ``+test=reset_core``    ``rst_core_n`` alone in mid-traffic and in each
-                        cycle of a transfer
-``+test=reset_reg``     ``rst_reg_n`` alone in each handshake phase
+                        cycle of a transfer, and its fall swept across
+                        register writes in steps shorter than a ``clk_core``
+                        cycle (``reset_core_sweep``)
+``+test=reset_reg``     ``rst_reg_n`` alone in each handshake phase, and a
+                        write raised and withdrawn in its first ``clk_reg``
+                        cycle (``reset_reg_request``)
 ``+test=reset_both``    both resets at their minimum lengths, together, from
                         a random start state
 ``+test=workload``      the sustained workload, ``FIGURE
@@ -1171,8 +1227,12 @@ Run                     Content
 ``+test=idle_stash``    a stash full of idle entries, which must be taken
                         as free by the next displacement, and one idle
                         entry that a landed victim has just left reserved
-                        for no one
+                        for no one, then ``IDLE_EPOCHS`` lowered over an
+                        idle entry and raised again after a newer insert
+                        of its flow (``idle_raise``)
 ======================  ====================================================
 
 The lookup pipeline and the register-port handshake with independent resets
-are also model-checked in Murphi (``make model``).
+are also model-checked in Murphi (``make model``). ``make start-state``
+runs ``+test=directed`` from 20 random start-up states with the assertions
+on from time 0.

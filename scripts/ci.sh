@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 source scripts/steps.sh
 
 step function  make function
+step start     make start-state
 step place     make place
 step early     make early
 step floorplan make check-floorplan

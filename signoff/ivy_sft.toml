@@ -49,7 +49,7 @@ load_ff = 4
 
 [[timing.port]]
 name      = "rst_*"
-modes     = ["func"]                # times only the asynchronous clear of the link outputs
+modes     = ["func"]                # times the asynchronous assertion: the reset stages and the clear of the link outputs
 input_ns  = [0.0, 0.100]
 
 [[timing.port]]

@@ -202,6 +202,13 @@ package ivy_sft_model_pkg;
     int           depth;
   } move_t;
 
+  // Limit in use from epoch `epoch` on: start, then one more per advance up
+  // to the written value
+  typedef struct {
+    int start;
+    int epoch;
+  } limit_t;
+
   // ==========================================================================
   // Scoreboard
   // ==========================================================================
@@ -210,6 +217,7 @@ package ivy_sft_model_pkg;
     int            stash_depth;
     logic [31:0]   path_word [BUCKETS];
     int            idle_epochs;
+    limit_t        limits [$];
     int            epoch_low;
 
     flow_t         flows     [logic [103:0]];
@@ -254,6 +262,8 @@ package ivy_sft_model_pkg;
       rr0                 = 0;
       walker_mobile       = 0;
       idle_epochs         = 4;
+      limits.delete();
+      limits.push_back('{start: 4, epoch: 0});
       epoch_low           = 0;
       epoch_reason        = "";
       foreach (path_word[i]) path_word[i] = '0;
@@ -261,9 +271,73 @@ package ivy_sft_model_pkg;
       foreach (count_status[i]) count_status[i] = 0;
     endfunction
 
-    function void set_idle_epochs(int value);
-      value       = value & 15;
-      idle_epochs = (value < 2) ? 2 : (value > 14) ? 14 : value;
+    // ------------------------------------------------------------------------
+    // Idle limit
+    // ------------------------------------------------------------------------
+    // IDLE_EPOCHS holds the written value. A lower value is the limit at once,
+    // and a higher one is reached one step per epoch advance. The epoch of the
+    // write is known only as a range, so every start the range allows is kept.
+    function int limit_of(limit_t entry, int epoch);
+      int steps;
+      steps = (epoch > entry.epoch) ? epoch - entry.epoch : 0;
+      return (entry.start + steps < idle_epochs) ? entry.start + steps : idle_epochs;
+    endfunction
+
+    function int limit_low(int epoch);
+      int value;
+      value = 15;
+      foreach (limits[i]) if (limit_of(limits[i], epoch) < value) value = limit_of(limits[i], epoch);
+      return value;
+    endfunction
+
+    function int limit_high(int epoch);
+      int value;
+      value = 0;
+      foreach (limits[i]) if (limit_of(limits[i], epoch) > value) value = limit_of(limits[i], epoch);
+      return value;
+    endfunction
+
+    function bit may_be_live(int epoch, int stamp);
+      return stamp <= epoch && epoch - stamp < limit_high(epoch);
+    endfunction
+
+    function bit may_be_idle(int epoch, int stamp);
+      return stamp <= epoch && epoch - stamp >= limit_low(epoch);
+    endfunction
+
+    // Whether any entry can have turned idle by this epoch
+    function bit aging_possible(int epoch);
+      return epoch >= limit_low(epoch);
+    endfunction
+
+    function void set_idle_epochs(int value, int low, int high);
+      limit_t next [$];
+      int     written;
+      value   = value & 15;
+      written = (value < 2) ? 2 : (value > 14) ? 14 : value;
+      if (low < epoch_low) low = epoch_low;
+      if (high < low) high = low;
+      foreach (limits[i])
+        for (int e = low; e <= high; e++) begin
+          limit_t entry;
+          int     previous;
+          previous = limit_of(limits[i], e);
+          if (written <= previous) entry = '{start: written, epoch: 0};
+          else entry = '{start: previous, epoch: e};
+          if (entry.start + (epoch_low > entry.epoch ? epoch_low - entry.epoch : 0) >= written)
+            entry = '{start: written, epoch: 0};
+          if (next.find_first_index(x) with (x.start == entry.start && x.epoch == entry.epoch).size() == 0)
+            next.push_back(entry);
+        end
+      idle_epochs = written;
+      limits      = next;
+    endfunction
+
+    function string limit_text();
+      string text;
+      text = $sformatf("IDLE_EPOCHS %0d, limit", idle_epochs);
+      foreach (limits[i]) text = {text, $sformatf(" %0d from epoch %0d", limits[i].start, limits[i].epoch)};
+      return text;
     endfunction
 
     // Reads of a missing element would insert it, so every lookup of the
@@ -346,21 +420,21 @@ package ivy_sft_model_pkg;
       any_live = 0;
       any_dead = 0;
       for (int e = low; e <= high; e++)
-        for (int s = flow.stamp_low; s <= flow.stamp_high; s++)
-          if (s <= e) begin
-            if (e - s < idle_epochs) any_live = 1;
-            else any_dead = 1;
-          end
+        for (int s = flow.stamp_low; s <= flow.stamp_high; s++) begin
+          if (may_be_live(e, s)) any_live = 1;
+          if (may_be_idle(e, s)) any_dead = 1;
+        end
       if (!any_live && !any_dead) return LIVE_ALWAYS;
       if (any_live && any_dead) return LIVE_MAYBE;
       return any_live ? LIVE_ALWAYS : LIVE_NEVER;
     endfunction
 
-    // Drop flows that are idle at every epoch from now on
+    // Drop flows that are idle at every epoch from now on. The limit grows by
+    // at most one per advance, so an entry idle at low stays idle.
     function void purge(int low);
       logic [103:0] dead [$];
       foreach (flows[k])
-        if (flows[k].stamp_high + idle_epochs <= low) dead.push_back(k);
+        if (flows[k].stamp_high <= low && !may_be_live(low, flows[k].stamp_high)) dead.push_back(k);
       foreach (dead[i]) remove_flow(dead[i]);
     endfunction
 
@@ -721,7 +795,7 @@ package ivy_sft_model_pkg;
         epoch_low = low;
         purge(low);
       end
-      walker_mobile = (high >= idle_epochs);
+      walker_mobile = aging_possible(high);
       if (walker_mobile) mobilise_stash(low, high);
 
       expected_text = "";
@@ -794,7 +868,7 @@ package ivy_sft_model_pkg;
         expected_text = "";
         for (int e = low; e <= high; e++)
           for (int s = flow.stamp_low; s <= flow.stamp_high; s++) begin
-            if (s > e || e - s >= idle_epochs) continue;
+            if (!may_be_live(e, s)) continue;
             hit_result(flow, d, hops, e, s, status, service_instance, next, stamped);
             expected_text = {expected_text, $sformatf("%s inst %03h at %s; ", status_name(status),
                              service_instance, flow.located && !floating.exists(key) ?
@@ -821,7 +895,7 @@ package ivy_sft_model_pkg;
         stamp_high     = -1;
         for (int e = low; e <= high; e++)
           for (int s = flow.stamp_low; s <= flow.stamp_high; s++) begin
-            if (s > e || e - s >= idle_epochs) continue;
+            if (!may_be_live(e, s)) continue;
             hit_result(flow, d, hops, e, s, status, service_instance, next, stamped);
             if (status != seen.status || service_instance != seen.service_instance) continue;
             matched = 1;
@@ -878,11 +952,11 @@ package ivy_sft_model_pkg;
       flow_t flow;
       flow = flows[key];
       first_dead = high + 1;
-      current_text = $sformatf("%s, which finds stamp %0d..%0d at epoch %0d..%0d with IDLE_EPOCHS %0d",
-                               current_text, flow.stamp_low, flow.stamp_high, low, high, idle_epochs);
+      current_text = $sformatf("%s, which finds stamp %0d..%0d at epoch %0d..%0d with %s",
+                               current_text, flow.stamp_low, flow.stamp_high, low, high, limit_text());
       for (int e = low; e <= high; e++)
         for (int s = flow.stamp_low; s <= flow.stamp_high; s++)
-          if (s <= e && e - s >= idle_epochs && e < first_dead) first_dead = e;
+          if (may_be_idle(e, s) && e < first_dead) first_dead = e;
       remove_flow(key);
       raise_epoch(first_dead);
     endfunction

@@ -37,10 +37,13 @@ module ivy_sft_tb;
   // --------------------------------------------------------------------------
   // Ports
   // --------------------------------------------------------------------------
-  logic         clk_core;
-  logic         rst_core_n;
-  logic         clk_reg;
-  logic         rst_reg_n;
+  // The reset pins start released and fall at time 0, so that the
+  // asynchronous sets of the reset stages see an edge, as their
+  // level-sensitive pins do in silicon from a random start state.
+  logic         clk_core   = 1'b0;
+  logic         rst_core_n = 1'b1;
+  logic         clk_reg    = 1'b0;
+  logic         rst_reg_n  = 1'b1;
   logic         desc_valid;
   logic [159:0] desc_data;
   logic         desc_ready;
@@ -84,7 +87,9 @@ module ivy_sft_tb;
   // --------------------------------------------------------------------------
   // Run options
   // --------------------------------------------------------------------------
+  string  test_list;
   string  test_name;
+  string  tests [$];
   int     seed;
   int     phase_ps;
   real    period_ns;
@@ -92,7 +97,18 @@ module ivy_sft_tb;
   real    core_low_ns;
 
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "directed";
+    // +test=NAME or a comma-separated list of names, run in turn
+    if (!$value$plusargs("test=%s", test_list)) test_list = "directed";
+    test_name = test_list;
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_list.len(); i++)
+        if (i == test_list.len() || test_list[i] == ",") begin
+          if (i > first) tests.push_back(test_list.substr(first, i - 1));
+          first = i + 1;
+        end
+    end
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("phase_ps=%d", phase_ps)) phase_ps = 0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
@@ -579,10 +595,19 @@ module ivy_sft_tb;
     model.path_word[path] = word;
   endtask
 
+  // The epoch at which the core performs the write lies between the floor
+  // at the request and the ceiling at the acknowledge
   task automatic write_idle_epochs(input int value);
+    int low;
+    low = (model.epoch_low > epoch_floor) ? model.epoch_low : epoch_floor;
     reg_write_word(ADDRESS_IDLE_EPOCHS, 32'(value));
-    model.set_idle_epochs(value);
+    model.set_idle_epochs(value, low, epoch_ceiling(cycle));
   endtask
+
+  // A value read back after a write whose time is not known
+  function automatic void idle_epochs_read_back(input int value);
+    model.set_idle_epochs(value, epoch_floor, epoch_ceiling(cycle));
+  endfunction
 
   task automatic write_epoch_cycles(input longint value);
     longint request;
@@ -843,7 +868,7 @@ module ivy_sft_tb;
     for (int i = 0; i <= 10; i++) begin
       reg_read(ADDRESS_COUNTERS + 16'(i), value);
       model.counter_bounds(ADDRESS_COUNTERS + 16'(i), low, high, exact);
-      if (i == 10 && epoch_ceiling(cycle) < model.idle_epochs) high = 0;
+      if (i == 10 && !model.aging_possible(epoch_ceiling(cycle))) high = 0;
       low  = low + counter_offset[i] - counter_base[i];
       high = high + counter_offset[i] - counter_base[i];
       if (64'(value) < (low & 64'hFFFF_FFFF) || 64'(value) > (high > 64'hFFFF_FFFF ? 64'hFFFF_FFFF : high))
@@ -906,6 +931,18 @@ module ivy_sft_tb;
     model.stash_depth = int'(value);
     expect_register(ADDRESS_ID, BLOCK_ID, "ID");
     counters_rebase();
+  endtask
+
+  // Both resets at their minimum lengths ahead of the next test of a list
+  task automatic restart_run();
+    drain();
+    $display("CASE both_resets_minimum_before %s", test_name);
+    gap_percent       = 0;
+    dec_ready_percent = 100;
+    reg_check_bounds  = 1;
+    reset_both(0);
+    wait_init();
+    expect_register(ADDRESS_ID, BLOCK_ID, "ID");
   endtask
 
   task automatic finish_run();
@@ -2126,6 +2163,120 @@ module ivy_sft_tb;
   endtask
 
   // ==========================================================================
+  // IDLE_EPOCHS raised over an idle entry
+  // ==========================================================================
+  // Sends one descriptor and checks its whole decision
+  task automatic expect_decision(input descriptor_t d, input logic [3:0] status, input logic [11:0] location,
+                                 input logic [9:0] service_instance, input string what);
+    send(d);
+    drain();
+    if (last_decision.status != status || last_decision.location != location ||
+        last_decision.service_instance != service_instance)
+      fail($sformatf("%s: %s, expected %s inst %03h at %s", what, decision_text(last_decision),
+                     status_name(status), service_instance, location_name(location)));
+  endtask
+
+  // Advances the epoch to target and lets the sweep of that epoch finish.
+  // Each advance came after the STATUS read that still showed the old epoch,
+  // and once EPOCH_CYCLES is back at its reset value the next one is 2^20
+  // cycles away, so the epoch is then known exactly.
+  task automatic advance_to(input int target, input string what);
+    logic [31:0] status;
+    int          epoch;
+    int          previous;
+    longint      request;
+    read_status(status, epoch);
+    while (epoch < target) begin
+      request = cycle;
+      read_status(status, previous);
+      write_epoch_cycles(1);
+      wait_epoch(previous + 1, what);
+      write_epoch_cycles(EPOCH_CYCLES_RESET);
+      read_status(status, epoch);
+      if (epoch == previous + 1) begin
+        epoch_base       = epoch;
+        epoch_base_cycle = request;
+        epoch_first_wait = EPOCH_CYCLES_RESET;
+      end
+    end
+    wait_sweep_done(what);
+    read_status(status, epoch);
+    if (epoch != target) fail($sformatf("%s: epoch %0d, %0d expected", what, epoch, target));
+  endtask
+
+  // Flow K stands in way 0 of bucket A, and two flows of the same bucket A
+  // hold ways 1 and 2. Two helpers at bucket B = C go to table 1, because a
+  // new flow takes the table with more free ways. Lowering IDLE_EPOCHS to 2
+  // leaves K's entry idle but valid, since the sweep of the epoch has
+  // finished, so K's next forward makes a second entry in table 1. Raising
+  // IDLE_EPOCHS again must not bring the first entry back.
+  task automatic test_idle_raise();
+    logic [103:0] flow;
+    logic [103:0] others [$];
+    logic [11:0]  place;
+    logic [31:0]  status;
+    int           epoch;
+    int           a;
+    int           b;
+    int           c;
+
+    setup_paths();
+    $display("CASE idle_raise");
+    a = $urandom_range(255);
+    b = $urandom_range(255);
+    c = (b + 1 + $urandom_range(253)) % 256;
+    read_status(status, epoch);
+    if (epoch != 0) fail($sformatf("idle raise setup: epoch %0d after reset", epoch));
+
+    write_idle_epochs(14);
+    flow = new_key(a, b);
+    expect_decision(forward(flow, 3, 0, 10'd111), FWD_INSERT, bank_location(0, 0, 8'(a)), 10'd111,
+                    "idle raise: first insert");
+    for (int i = 0; i < 4; i++) begin
+      others.push_back(new_key(a, c));
+      place = (i % 2) ? bank_location(0, 1 + i / 2, 8'(a)) : bank_location(1, i / 2, 8'(c));
+      expect_decision(forward(others[i], 2, 0, 10'(i)), FWD_INSERT, place, 10'(i), "idle raise setup");
+    end
+
+    // Two advances with the other flows refreshed
+    for (int target = 1; target <= 2; target++) begin
+      advance_to(target, "idle raise setup");
+      foreach (others[i]) send(forward(others[i], 2, 0, recorded_instance(others[i], 0)));
+      drain();
+    end
+    wait_sweep_done("idle raise setup");
+    read_status(status, epoch);
+    if (epoch != 2) fail($sformatf("idle raise setup: epoch %0d, 2 expected", epoch));
+
+    write_idle_epochs(2);
+    expect_decision(forward(flow, 3, 0, 10'd222), FWD_INSERT, bank_location(1, 0, 8'(b)), 10'd222,
+                    "idle raise: forward of the idle flow");
+    write_idle_epochs(14);
+    expect_decision(reverse(flow, 3, 2), RET_FORCED, bank_location(1, 0, 8'(b)), 10'd222,
+                    "idle raise: return after the raise");
+    expect_decision(forward(flow, 3, 0, 10'd222), FWD_HIT, bank_location(1, 0, 8'(b)), 10'd222,
+                    "idle raise: forward after the raise");
+    $display("CASE idle_raise one entry of flow %026h at %s, %s", flow, location_name(bank_location(1, 0, 8'(b))),
+             model.limit_text());
+
+    // The limit climbs one step per advance from 2 and reaches 14 at epoch
+    // 14. The flow, stamped at epoch 2, is 13 epochs old at epoch 15, and is
+    // live only if every step was taken.
+    advance_to(15, "idle raise");
+    expect_decision(forward(flow, 3, 0, 10'd222), FWD_REFRESH, bank_location(1, 0, 8'(b)), 10'd222,
+                    "idle raise: 13 epochs after the raise");
+    advance_to(28, "idle raise");
+    expect_decision(forward(flow, 3, 0, 10'd222), FWD_REFRESH, bank_location(1, 0, 8'(b)), 10'd222,
+                    "idle raise: 13 epochs at the raised limit");
+    advance_to(42, "idle raise");
+    send_expect(forward(flow, 3, 0, 10'd222), FWD_INSERT, "idle raise: 14 epochs at the raised limit");
+    $display("CASE idle_raise flow live through epoch 41, idle at epoch 42, %s", model.limit_text());
+    settle("idle raise");
+    check_counters("idle raise");
+    sweep_flows("idle raise");
+  endtask
+
+  // ==========================================================================
   // Register port
   // ==========================================================================
   task automatic test_regs();
@@ -2498,7 +2649,7 @@ module ivy_sft_tb;
       reg_read(ADDRESS_IDLE_EPOCHS, read_value);
       if (read_value != 7 && !(ack_before_release && read_value == 4))
         fail($sformatf("IDLE_EPOCHS %0d after a write held across a core reset", read_value));
-      model.set_idle_epochs(int'(read_value));
+      idle_epochs_read_back(int'(read_value));
       write_idle_epochs(4);
     end
 
@@ -2576,7 +2727,7 @@ module ivy_sft_tb;
         fail("descriptor offered in the first cycle of a core reset not decided once with the cleared path table");
       if (variant == 1) begin
         expect_register(ADDRESS_IDLE_EPOCHS, 32'd9, "write raised in the first cycle of a core reset");
-        model.set_idle_epochs(9);
+        idle_epochs_read_back(9);
         write_idle_epochs(4);
       end
     end
@@ -2726,7 +2877,7 @@ module ivy_sft_tb;
         reg_read(ADDRESS_IDLE_EPOCHS, value);
         if (value != 4 && value != 7)
           fail($sformatf("IDLE_EPOCHS %0d after a write cut by a register reset %0d cycles from INIT_DONE", value, offset));
-        model.set_idle_epochs(int'(value));
+        idle_epochs_read_back(int'(value));
         expect_register(ADDRESS_EPOCH_CYCLES, EPOCH_CYCLES_RESET, "fields driven after the register reset");
       end
       setup_paths();
@@ -2760,6 +2911,189 @@ module ivy_sft_tb;
     settle("reset_reg");
     check_counters("reset_reg");
     sweep_flows("reset_reg");
+  endtask
+
+  // ==========================================================================
+  // Register access cut by a reset
+  // ==========================================================================
+  bit      ack_watch;
+  int      ack_rises;
+  realtime ack_rise_time;
+  bit      ack_rise_in_reset;
+  bit      ack_rise_core_low;
+
+  initial begin
+    ack_watch = 0;
+    ack_rises = 0;
+  end
+
+  always @(posedge reg_ack)
+    if (ack_watch) begin
+      ack_rises++;
+      ack_rise_time     = $realtime;
+      ack_rise_in_reset = !rst_core_n || core_in_init;
+      ack_rise_core_low = !rst_core_n;
+    end
+
+  // A PATH write is raised 0.2 ns after a clk_reg edge, and rst_core_n falls
+  // at offsets spread over the whole undisturbed access in steps of a third
+  // of a clk_core cycle. The master holds the request until reg_ack. An
+  // acknowledge may come only after INIT_DONE, and the write must then read
+  // back. One that rose before the fall belongs to a write that the clear
+  // has undone.
+  task automatic test_reset_core_sweep();
+    realtime     sampled;
+    realtime     raised;
+    realtime     rise;
+    realtime     span;
+    realtime     step;
+    bit          seen;
+    logic [31:0] value;
+    int          accesses;
+    int          early;
+    int          lost;
+
+    $display("CASE reset_core_sweep");
+    raise_request(1, ADDRESS_PATH + 16'(SCRATCH_PATH), 32'h600D_0000, sampled);
+    raised = $realtime;
+    await_ack(ACK_BOUND + 4, seen, rise, value);
+    if (!seen) fail("reset core sweep: undisturbed write not acknowledged");
+    span = rise - raised;
+    release_request();
+    model.path_word[SCRATCH_PATH] = 32'h600D_0000;
+    step     = period_ns / 3.0;
+    accesses = 0;
+    early    = 0;
+    lost     = 0;
+
+    for (realtime offset = 0.05; offset < span + step; offset += step) begin
+      logic [7:0]  address;
+      logic [31:0] data;
+      logic [31:0] expected;
+      realtime     fall;
+      bit          completed_before;
+      string       fault;
+      address = 8'($urandom);
+      data    = $urandom;
+      raise_request(1, ADDRESS_PATH + 16'(address), data, sampled);
+      raised        = $realtime;
+      ack_rises     = 0;
+      ack_watch     = 1;
+      fault         = "";
+      fork
+        begin
+          #(raised + offset - $realtime);
+          clear_of_reg_edge();
+          core_reset_begin();
+          fall = $realtime;
+          #(CORE_RESET_CYCLES * period_ns);
+          core_reset_end();
+        end
+        begin
+          int waited;
+          waited = 0;
+          while (ack_rises == 0) begin
+            @(posedge clk_reg);
+            if (++waited > 400) fail("reset core sweep: write held across the core reset never acknowledged");
+          end
+          release_request();
+        end
+      join
+      ack_watch        = 0;
+      rise             = ack_rise_time;
+      completed_before = (rise <= fall);
+      if (ack_rises != 1) fault = $sformatf("%0d rises of reg_ack for one access", ack_rises);
+      else if (!completed_before && ack_rise_in_reset)
+        fault = ack_rise_core_low ? "reg_ack rose with rst_core_n low" : "reg_ack rose before INIT_DONE";
+      wait_init();
+      if (fault != "") begin
+        early++;
+        $display("CASE reset_core_sweep fall %0.3f ns after reg_req: %s, %0.3f ns after the fall",
+                 offset, fault, rise - fall);
+      end
+
+      // A write acknowledged before the fall was undone by the clear
+      expected = completed_before ? 32'h0 : data;
+      reg_read(ADDRESS_PATH + 16'(address), value);
+      if (value !== expected) begin
+        lost++;
+        $display("CASE reset_core_sweep fall %0.3f ns after reg_req: PATH[%0d] reads %08h, expected %08h",
+                 offset, address, value, expected);
+      end
+      model.path_word[address] = value;
+      accesses++;
+    end
+    $display("CASE reset_core_sweep accesses %0d, span %0.3f ns, step %0.3f ns, acknowledged early %0d, writes lost %0d",
+             accesses, span, step, early, lost);
+    if (early > 0 || lost > 0)
+      fail($sformatf("reset core sweep: %0d of %0d writes acknowledged in the core reset or before INIT_DONE, %0d lost",
+                     early, accesses, lost));
+    setup_paths();
+  endtask
+
+  // rst_reg_n falls at four phases of the clk_reg cycle. Within the first
+  // cycle after the fall the master raises a PATH write, and it withdraws
+  // the request 20 ns after the fall, with rst_reg_n still low. The write
+  // must not be performed, and reg_ack must stay low.
+  task automatic test_reset_reg_request();
+    int requests;
+    int performed;
+    int acknowledged;
+
+    $display("CASE reset_reg_request");
+    requests     = 0;
+    performed    = 0;
+    acknowledged = 0;
+    for (int phase = 0; phase < 4; phase++)
+      for (int k = 0; k < 20; k++) begin
+        logic [7:0]  address;
+        logic [31:0] original;
+        logic [31:0] data;
+        logic [31:0] value;
+        realtime     fall;
+        address  = 8'($urandom);
+        original = $urandom;
+        data     = ~original;
+        write_path(address, original);
+        repeat (2) @(posedge clk_reg);
+        #(0.4 + 1.1 * phase);
+        clear_of_reg_edge();
+        rst_reg_n    = 1'b0;
+        fall         = $realtime;
+        ack_rises    = 0;
+        ack_watch    = 1;
+        #(0.05 + 0.26 * k);
+        clear_of_reg_edge();
+        reg_req   = 1'b1;
+        reg_write = 1'b1;
+        reg_addr  = ADDRESS_PATH + 16'(address);
+        reg_wdata = data;
+        #(fall + 20.0 - $realtime);
+        reg_req = 1'b0;
+        #(fall + REG_RESET_CYCLES * 5.0 - $realtime);
+        clear_of_reg_edge();
+        rst_reg_n = 1'b1;
+        repeat (10) @(posedge clk_reg);
+        ack_watch = 0;
+        if (ack_rises > 0) begin
+          acknowledged++;
+          $display("CASE reset_reg_request fall at phase %0.1f ns, request %0.2f ns after it: reg_ack rose %0.3f ns after the fall",
+                   0.4 + 1.1 * phase, 0.05 + 0.26 * k, ack_rise_time - fall);
+        end
+        reg_read(ADDRESS_PATH + 16'(address), value);
+        if (value !== original) begin
+          performed++;
+          $display("CASE reset_reg_request fall at phase %0.1f ns, request %0.2f ns after it: PATH[%0d] reads %08h, %08h expected",
+                   0.4 + 1.1 * phase, 0.05 + 0.26 * k, address, value, original);
+        end
+        model.path_word[address] = value;
+        requests++;
+      end
+    $display("CASE reset_reg_request requests %0d, performed %0d, acknowledged %0d", requests, performed, acknowledged);
+    if (performed > 0 || acknowledged > 0)
+      fail($sformatf("reset reg request: of %0d writes raised and withdrawn in the register reset, %0d performed, %0d acknowledged",
+                     requests, performed, acknowledged));
+    setup_paths();
   endtask
 
   // ==========================================================================
@@ -2825,7 +3159,7 @@ module ivy_sft_tb;
       reg_read(ADDRESS_IDLE_EPOCHS, read_value);
       if (read_value != 4 && read_value != 9)
         fail($sformatf("IDLE_EPOCHS %0d after both resets", read_value));
-      model.set_idle_epochs(int'(read_value));
+      idle_epochs_read_back(int'(read_value));
       write_idle_epochs(4);
     end
     reg_check_bounds = 1;
@@ -2962,22 +3296,30 @@ module ivy_sft_tb;
     keys  = new();
     epoch_after_reset();
     #0.01;
-    $display("CASE run %s seed %0d phase_ps %0d period_ns %0.3f", test_name, seed, phase_ps, period_ns);
+    $display("CASE run %s seed %0d phase_ps %0d period_ns %0.3f", test_list, seed, phase_ps, period_ns);
     start_run();
-    case (test_name)
-      "directed":   test_directed();
-      "collisions": test_collisions();
-      "full":       test_full();
-      "idle_stash": test_idle_stash();
-      "aging":      test_aging();
-      "regs":       test_regs();
-      "reset_core": test_reset_core();
-      "reset_reg":  test_reset_reg();
-      "reset_both": test_reset_both();
-      "workload":   test_workload();
-      "epoch_long": test_epoch_long();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      if (i > 0) restart_run();
+      case (test_name)
+        "directed":          test_directed();
+        "collisions":        test_collisions();
+        "full":              test_full();
+        "idle_stash":        test_idle_stash();
+        "idle_raise":        test_idle_raise();
+        "aging":             test_aging();
+        "regs":              test_regs();
+        "reset_core":        test_reset_core();
+        "reset_core_sweep":  test_reset_core_sweep();
+        "reset_reg":         test_reset_reg();
+        "reset_reg_request": test_reset_reg_request();
+        "reset_both":        test_reset_both();
+        "workload":          test_workload();
+        "epoch_long":        test_epoch_long();
+        default:             fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
+    test_name = test_list;
     finish_run();
   end
 

@@ -23,16 +23,39 @@ descriptor pins on the north edge and decision pins on the south edge.
 
 ## Status
 
-The block **is closed**. Landing run `land20` (`runs/closure_11.rst`),
-one uninterrupted `make signoff RECORD=--record` from a clean checkout at
-commit 420ae6e at 8 threads, ended **SIGNOFF PASS** (28 passed; frozen,
-antenna, rebuilt, levels, faults and record not applicable) with rc 0 and
-every own check passing: setup +3.8 ps at SS, hold +1.2 ps at FF,
-`clk_core` skew 79.5 ps at SS and 66.3 ps at FF (limit 80 ps). A repeat
-run `land21` of the same commit gave the same figures. `signoff/pending`
-is empty. Release 1.3 (`runs/release_1_3.rst`) is `land20`'s block:
-`signoff run --release` on it ended **SIGNOFF PASS** (29 passed). The
-margins are thin, and the layout picture is still `land17`'s.
+The block **is open**. The RTL changed at commits c272b2e and e6bfd99,
+and no layout of the changed RTL has finished a sign-off yet. Landing run
+`land23` (`make signoff` from a clean checkout at commit e6bfd99, 8
+threads) is in progress; its figures go into this section and the table
+below when it ends. Until then the table gives release 1.3's block, whose
+RTL precedes those commits.
+
+- Commit c272b2e sets the reset-tree stage of each reset synchronizer
+  asynchronously from its pin, so that no logic acts at the first edge
+  after a reset pin falls (the register port accepted a request while
+  `rst_reg_n` was low, or completed one while `rst_core_n` was low and
+  lost the write to the clear). It also keeps an idle limit in use beside
+  `IDLE_EPOCHS`: a lower write applies at once and a raise steps in by one
+  at each epoch advance, so a raise never makes an idle entry live again
+  beside a newer entry of its flow (the specification's aging section).
+- Commit e6bfd99 sets the core register block's reset stage with the core
+  reset, so the core performs no register access while `rst_core_n` is low.
+- The bench runs `+test=idle_stash`, `+test=reset_core` and
+  `+test=reset_reg` now also run `idle_raise`, `reset_core_sweep` and
+  `reset_reg_request`. Each of the three fails on the RTL before c272b2e
+  (an assertion of at most one live place per flow; 17 of 67 writes
+  acknowledged in the core reset and lost; 46 of 80 writes raised and
+  withdrawn inside a register reset performed) and passes after it.
+  `make start-state` runs `+test=directed` from 20 random start-up states
+  with assertions on from time 0.
+
+Release 1.3 (`runs/release_1_3.rst`) is the block of landing run `land20`
+(`runs/closure_11.rst`, commit 420ae6e, RTL before c272b2e): `make
+signoff` ended **SIGNOFF PASS** (28 passed) with every own check passing,
+setup +3.8 ps at SS, hold +1.2 ps at FF and `clk_core` skew 79.5 ps at SS
+and 66.3 ps at FF (limit 80 ps), and `signoff run --release` on it ended
+SIGNOFF PASS (29 passed). Its RTL has both defects that c272b2e and
+e6bfd99 mend.
 
 Release 1.2 (`runs/release_1_2.rst`) is `land17`'s block: `signoff run
 --release` on it ended **SIGNOFF PASS** (29 passed), the first release
@@ -223,17 +246,14 @@ The known weaknesses are these:
   or read the banks while the core reset's clear runs, which no port can
   see; the design review gives the argument. The new reset case checks that
   every way is cleared.
-- An RTL simulation with a random start-up state (`+verilator+rand+reset+2`,
-  seeds 1 to 20, `+test=directed`) stops on an assertion in 16 of 20 seeds,
-  in the core (`ivy_sft_core.sv` lines 685 and 688, `ivy_sft_decide.sv`
-  line 483) or the egress stage (`ivy_sft_egress.sv` line 87). Every failure
-  falls on the first or second `clk_core` edge, while `rst_core_n` is already
-  low at the port but the reset tree's last flip-flop, which has no reset of
-  its own, still holds its random start value, so `disable iff` does not
-  mask the check. No check failed after a completed reset, and every seed
-  passed the bench when run on past those edges. An asynchronous set on that
-  flip-flop from `rst_core_n` would remove the window; the RTL is frozen and
-  this was not changed.
+- `make start-state` passes 20 of 20 seeds only because the bench starts
+  the reset pins released and drives them low at time 0: Verilator's
+  asynchronous set fires on the falling edge, while the silicon's set pins
+  are level-sensitive. A pin that is already low at time 0 leaves the reset
+  stages at their random values until the first clock edge.
+- The bench does not build the `STASH_DEPTH` = 8 variant (sign-off's
+  bench cannot override parameters), so the new cases ran only in the
+  default build.
 - The margins of release 1.3 are thin: 0.5 ps of skew at SS, 1.2 ps of
   hold at FF and 3.8 ps of setup at SS. The views' GDS holds no SRAM
   layout, because the kit has none.
@@ -266,6 +286,7 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs `signoff run signoff/ivy_sft.toml --only lock,design,bench,mutants,coverage`,
+`make start-state` (the directed bench from 20 random start-up states),
 synthesis and the flow through global placement, stitching and repair, the
 early sign-off run on the placed database, and the floorplan and scan check.
 
