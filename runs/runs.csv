@@ -122,3 +122,6 @@ eco_rtl7_land20,eco,-14.9,-14.9,-26.4,,0,,closure_11.rst
 trim_rtl7_land20,trim,3.8,0.0,1.2,,,,closure_11.rst
 final_rtl7_land20,final,3.8,0.0,1.2,,0,8506.3,closure_11.rst
 final_rtl7_land21,final,3.8,0.0,1.2,,0,8506.3,closure_11.rst
+place_rtl8_land23,place,2.0,0.0,11.4,,,7033.6,closure_12.rst
+cts_rtl8_land23,cts,14.4,0.0,-1.2,,,,closure_12.rst
+route_rtl8_land23,route,-45.2,-10314.5,-20.3,0,0,,closure_12.rst

@@ -26,9 +26,10 @@ descriptor pins on the north edge and decision pins on the south edge.
 The block **is open**. The RTL changed at commits c272b2e and e6bfd99,
 and no layout of the changed RTL has finished a sign-off yet. Landing run
 `land23` (`make signoff` from a clean checkout at commit e6bfd99, 8
-threads) is in progress; its figures go into this section and the table
-below when it ends. Until then the table gives release 1.3's block, whose
-RTL precedes those commits.
+threads, `runs/closure_12.rst`) had reached the ECO stage when this was
+written, with no routing overflow and no router violation; the record
+gives its figures so far. The table below gives release 1.3's block,
+whose RTL precedes those commits.
 
 - Commit c272b2e sets the reset-tree stage of each reset synchronizer
   asynchronously from its pin, so that no logic acts at the first edge
@@ -242,10 +243,15 @@ The known weaknesses are these:
   and a second build of its tree database (run `shadow`) then wrote
   byte-identical routed databases (`runs/closure_9.rst`, section 1). The trim stage gave the same 206 swaps
   twice from one database (runs `t1` and `t1b`).
-- Two mutants survive within the bars (30 of 30, 18 of 20). Both only write
-  or read the banks while the core reset's clear runs, which no port can
-  see; the design review gives the argument. The new reset case checks that
-  every way is cleared.
+- Three mutants survive within the bars at commit 2d9b129 (30 of 30, 17
+  of 20 in control logic; `make function`, `runs/closure_12.rst`). Two only
+  write or read the banks while the core reset's clear runs, which no port
+  can see; the design review gives the argument. The third (survivor 107)
+  loads the register port's held address and data at every `clk_reg` edge
+  instead of at the request's acceptance. The core takes them once, when
+  its synchronized request first reads high, and the master holds them
+  until `reg_ack`, so no legal access has been found that tells the two
+  apart, and no test catches it.
 - `make start-state` passes 20 of 20 seeds only because the bench starts
   the reset pins released and drives them low at time 0: Verilator's
   asynchronous set fires on the falling edge, while the silicon's set pins
