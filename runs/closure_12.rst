@@ -105,19 +105,28 @@ tree stage, built                   -194.8 ps   -39.9 ps
 tree stage, repaired                +14.4 ps    -1.2 ps       29
 global route, repaired              -18.7 ps    -16.9 ps      35
 detailed route                      -45.2 ps    -20.3 ps      74
+ECO round 1, routed and extracted   -19.1 ps    -8.2 ps       99
+ECO round 2, repaired (estimate)    +21.6 ps    +6.3 ps       15
 ==================================  ==========  ============  ============
 
 Placement has 42,901 placed cells (7,033.6 um2, 47.37% utilization,
 SLVT 8.6%). The global route ends with no overflow and the detailed route
 with no violation. Against ``land20`` the routed block has less setup
 miss (-45.2 against -71.4 ps) and more hold miss at FF (-20.3 against
--8.1 ps); the ECO stage repairs both. The routing stages take about twice
+-8.1 ps). The first ECO round left -19.1 ps of setup and -8.2 ps of
+hold at FF on its extraction, against -23.0 and -28.1 ps in ``land14``'s
+first round, with no router violation and no slew or load violation. The
+second round's detailed route started at 02:24 UTC. The routing stages take about twice
 as long on this machine as in earlier rounds (74 minutes for the detailed
-route against about 35).
+route, and 72 for the first ECO round's).
 
 4. Not run or not met
 ---------------------
 
+- ``.ci/run`` passed in a fresh clone with an empty HOME at commit
+  efc6968 in 1,725 s on seven cores beside ``land23``, above the 20-minute
+  aim; ``make start-state`` is a new step of it. Its placement database
+  is byte-identical to ``land23``'s.
 - ``land23`` had not finished when this record was written, so the
   changed RTL has no sign-off verdict, skew, power or IR figure yet, and
   the README's table still gives release 1.3's block.

@@ -125,3 +125,4 @@ final_rtl7_land21,final,3.8,0.0,1.2,,0,8506.3,closure_11.rst
 place_rtl8_land23,place,2.0,0.0,11.4,,,7033.6,closure_12.rst
 cts_rtl8_land23,cts,14.4,0.0,-1.2,,,,closure_12.rst
 route_rtl8_land23,route,-45.2,-10314.5,-20.3,0,0,,closure_12.rst
+eco_round1_rtl8_land23,eco,-19.1,-396.3,-8.2,,0,,closure_12.rst

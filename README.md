@@ -356,6 +356,10 @@ commit 255296c (674 s on seven cores), whose code is this round's last.
 (688 s on seven cores), whose flow is this round's last, at commit c9beddc
 (680 s, with the pending row of the project's own) and at commit 8796af0
 (691 s); the commit after it holds records only.
+`.ci/run` passed in a fresh clone with an empty HOME at commit efc6968
+(1,725 s on seven cores beside landing run `land23`, with the new
+start-state step), and its placement database was byte-identical to
+`land23`'s.
 `make function` (bench, coverage, mutants) passed at commit aa65ed5, and
 the landing run's sign-off passed the bench, coverage and mutants again at
 2b33eee.
