@@ -8,7 +8,7 @@ FLOW           := $(MAKE) --no-print-directory -f flow/Makefile
 PLACED         := build/flow/place.odb
 
 .PHONY: ci function bench model tech synth floorplan place check-floorplan early clean \
-        own-checks xcheck scan-shift slvt-share power-share start-state \
+        own-checks xcheck scan-shift slvt-share power-share start-state stash-depth \
         final signoff signoff-run final-checks skew gds-layers views views-check
 
 # ------------------------------------------------------------------------------
@@ -66,6 +66,11 @@ power-share: place
 # Directed bench from random start-up states, seeds 1 to 20
 start-state:
 	bash scripts/start_state.sh $(CHECKS)/start_state
+
+# Every bench run in the build with STASH_DEPTH = 8, which sign-off's bench
+# cannot build
+stash-depth:
+	bash scripts/stash_depth.sh $(CHECKS)/stash_depth
 
 # ------------------------------------------------------------------------------
 # Layout to GDS, sign-off and hand-off views

@@ -1235,4 +1235,7 @@ Run                     Content
 The lookup pipeline and the register-port handshake with independent resets
 are also model-checked in Murphi (``make model``). ``make start-state``
 runs ``+test=directed`` from 20 random start-up states with the assertions
-on from time 0.
+on from time 0. ``make stash-depth`` builds the same bench with
+``STASH_DEPTH`` = 8, the bottom of the accepted range, and runs each of the
+twelve runs above in that build; the bench reads the depth from the
+``STASH_DEPTH`` register and sizes its fills and stash checks by it.

@@ -89,6 +89,20 @@ apart. It stays a survivor. The throughput (0.921 at the workload, 0.851
 across an epoch change) and the first ``TABLE_FULL`` at 1,303 flows are
 unchanged.
 
+``make stash-depth`` (``scripts/stash_depth.sh``, a CI step since this
+round) builds the bench as sign-off does on a copy of the top whose
+``STASH_DEPTH`` default is 8 and runs each of the twelve bench runs in it.
+The bench reads the depth from the ``STASH_DEPTH`` register and sizes its
+fills and stash checks by it. On the RTL of e6bfd99 all 12 runs pass (2 min
+43 s on six cores, with the build); the first ``TABLE_FULL`` comes at 1,225
+flows at that depth. On the RTL of 9d8a04c with the same bench, 9 of 12 pass
+and the three runs that hold the new cases fail with the same lines as in
+the default build::
+
+    stash_depth  +test=reset_core,reset_core_sweep +phase_ps=300 FAIL  exit 0  BENCH FAIL reset core sweep: 17 of 83 writes acknowledged in the core reset or before INIT_DONE, 17 lost
+    stash_depth  +test=reset_reg,reset_reg_request +phase_ps=2900 FAIL  exit 0  BENCH FAIL reset reg request: of 80 writes raised and withdrawn in the register reset, 46 performed, 0 acknowledged
+    stash_depth  +test=idle_stash,idle_raise +phase_ps=3900    FAIL  exit 1  [9779000] %Error: ivy_sft_decide.sv:483: Assertion failed in ivy_sft_tb.dut.u_core.u_decide: 'assert' failed.
+
 3. Landing run ``land23``
 -------------------------
 
@@ -130,6 +144,7 @@ route, and 72 for the first ECO round's).
 - ``land23`` had not finished when this record was written, so the
   changed RTL has no sign-off verdict, skew, power or IR figure yet, and
   the README's table still gives release 1.3's block.
-- The bench cannot override parameters, so the new cases ran only in the
-  default build and not with ``STASH_DEPTH`` = 8.
+- Sign-off's bench cannot override parameters; ``make stash-depth`` runs
+  the bench at ``STASH_DEPTH`` = 8 (section 2), with no coverage or mutant
+  run at that depth and no layout of it.
 - Survivor 107 has no catching test.

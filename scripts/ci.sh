@@ -8,6 +8,7 @@ source scripts/steps.sh
 
 step function  make function
 step start     make start-state
+step stash     make stash-depth
 step place     make place
 step early     make early
 step floorplan make check-floorplan

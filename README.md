@@ -257,9 +257,13 @@ The known weaknesses are these:
   asynchronous set fires on the falling edge, while the silicon's set pins
   are level-sensitive. A pin that is already low at time 0 leaves the reset
   stages at their random values until the first clock edge.
-- The bench does not build the `STASH_DEPTH` = 8 variant (sign-off's
-  bench cannot override parameters), so the new cases ran only in the
-  default build.
+- Sign-off's bench builds only the default `STASH_DEPTH` = 24 (it cannot
+  override parameters). `make stash-depth` (a CI step) runs the same
+  twelve bench runs in the `STASH_DEPTH` = 8 build: 12 of 12 pass on
+  commit e6bfd99's RTL, and on the RTL before c272b2e the three runs
+  holding `idle_raise`, `reset_core_sweep` and `reset_reg_request` fail,
+  as in the default build (`runs/closure_12.rst`). It has no coverage or
+  mutant run of its own, and no layout is built at that depth.
 - The margins of release 1.3 are thin: 0.5 ps of skew at SS, 1.2 ps of
   hold at FF and 3.8 ps of setup at SS. The views' GDS holds no SRAM
   layout, because the kit has none.
@@ -293,6 +297,7 @@ The test command, which `.ci/run` calls, is:
 
 It runs `signoff run signoff/ivy_sft.toml --only lock,design,bench,mutants,coverage`,
 `make start-state` (the directed bench from 20 random start-up states),
+`make stash-depth` (every bench run in the `STASH_DEPTH` = 8 build),
 synthesis and the flow through global placement, stitching and repair, the
 early sign-off run on the placed database, and the floorplan and scan check.
 
