@@ -139,15 +139,22 @@ proc swappable {inst} {
 }
 set gates_free 0
 
-proc swap_to {inst flavour step} {
-  global original swap_step
-  if {![swappable $inst]} { return 0 }
+# 1 when swap_to would swap the cell: it may be swapped, it is not at the
+# flavour yet, and that flavour has its twin.
+proc will_swap {inst target} {
+  if {$target eq {} || ![swappable $inst]} { return 0 }
   set parts [flavour_of $inst]
   if {$parts eq {}} { return 0 }
   lassign $parts base current
-  if {$current eq $flavour} { return 0 }
+  if {$current eq $target} { return 0 }
+  return [expr {[[ord::get_db] findMaster ${base}_ASAP7_75t_$target] ne "NULL"}]
+}
+
+proc swap_to {inst flavour step} {
+  global original swap_step
+  if {![will_swap $inst $flavour]} { return 0 }
+  set base [lindex [flavour_of $inst] 0]
   set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavour]
-  if {$twin eq "NULL"} { return 0 }
   set name [$inst getName]
   if {![dict exists $original $name]} { dict set original $name [[$inst getMaster] getName] }
   dict set swap_step $name $step
@@ -250,18 +257,25 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   foreach inst [tree_nodes] {
     if {![is_buffer $inst]} continue
     set name [$inst getName]
+    set target {}
     if {$node_min($inst) > $early + $spread_goal} {
       if {[dict exists $swap_step $name] && [dict get $swap_step $name] eq "clock_slow"} continue
-      dict set chosen $inst SL
+      set target SL
     } elseif {$node_max($inst) < $late - $spread_goal} {
       if {[dict exists $swap_step $name]} continue
       if {![leaf_buffer $inst]} {
-        dict set chosen $inst R
+        set target R
       } elseif {![drives_block $inst]} {
         set target [slower_flavour [lindex [flavour_of $inst] 1]]
-        if {$target ne {}} { dict set chosen $inst $target }
       }
     }
+    # A buffer is chosen only where its swap changes it, since a chosen
+    # parent holds its children back for the pass: in landing run land23
+    # the step stopped at 85.2 ps at SS in its third pass with no swap,
+    # because clkbuf_cts_long_18, SLVT since the first pass, was chosen
+    # again and kept the late leaf clkbuf_leaf_12_clk_core_regs and its
+    # parent, all of whose sinks lay above the goal, from their SLVT twins.
+    if {[will_swap $inst $target]} { dict set chosen $inst $target }
   }
   # One buffer a branch in each pass: a buffer whose parent is chosen the
   # same way waits, so that the shifts do not add up along a branch.
