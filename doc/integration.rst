@@ -10,7 +10,17 @@ a seven-layer stack (M1 to M7), and the chip carries 32 copies of it, one per
 port pipe. Its function, ports and registers are specified in *Ivy-SFT Flow
 Table: Specification* and *Ivy-SFT Flow Table: Interface*.
 
-The block passes sign-off and the project's own checks. These notes
+The RTL changed after release 1.3, at commits c272b2e and e6bfd99, which
+set the reset stages asynchronously with their reset pins and keep an idle
+limit beside ``IDLE_EPOCHS`` (*Ivy-SFT Flow Table: Specification*, sections
+4 and 6). Section 3 (Resets) describes that RTL. Its block, the final
+block of run ``land24`` (*Closure, twelfth round*, section 4), passed every
+own check, with a ``clk_core`` spread of 77.0 ps at SS and 77.6 ps at FF,
+setup +10.4 ps at SS and hold +1.5 ps at FF, but it has no passing
+sign-off yet and no release. The figures below are release 1.3's unless a
+row names another run.
+
+Release 1.3 passes sign-off and the project's own checks. These notes
 describe the block of release 1.3, the final block of run ``land20``, built
 by one uninterrupted ``make signoff RECORD=--record`` at 8 threads from a
 clean checkout at commit 420ae6e. Its whole sign-off ended SIGNOFF PASS.
@@ -182,12 +192,18 @@ allow for (section 8).
 Resets
 ======
 
-Both resets are active low. Each asserts asynchronously and is released
-through a two-flop synchronizer on its domain's clock inside the block, so
-the chip need not align a release with a clock edge. The functional
-flip-flops take the reset synchronously. The clock of each domain must
-therefore run while its reset is low, and ``rst_reg_n`` also needs
-``clk_core`` running (section 3.2).
+Both resets are active low. Each asserts asynchronously: the pin sets its
+domain's reset synchronizer, two flip-flops and a reset-tree stage, at
+once, with no clock edge. The release is synchronous, and the domain leaves
+reset at the third edge of its clock after the pin rises, so the chip need
+not align a release with a clock edge. The functional flip-flops take the
+reset synchronously from the tree stage, and the ``clk_core`` pipeline
+through a second tree stage, so it still acts at the first edge after the
+pin falls and is reset from the second. The core register block's reset
+stage is set with the core reset, so no register access is performed while
+``rst_core_n`` is low (*Ivy-SFT Flow Table: Specification*, section 6).
+The clock of each domain must therefore run while its reset is low, and
+``rst_reg_n`` also needs ``clk_core`` running (section 3.2).
 
 Each reset alone
 ----------------
@@ -300,8 +316,8 @@ Scan uses nine chains, stitched by location after placement. Chain k runs
 from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7 hold ``clk_core``
 flip-flops, and chain 8 holds ``clk_reg`` flip-flops. Each chain holds
 flip-flops of one clock and one edge, so no chain has a lockup latch. The
-reset synchronizers and the first stages of the two handshake synchronizers
-are not on a chain.
+reset synchronizers, the core register block's reset stage and the first
+stages of the two handshake synchronizers are not on a chain.
 
 Each stage inverts, because the scan flip-flop (SDFH) shifts from SI to QN.
 A pattern therefore leaves ``scan_out[k]`` inverted once for each stage,

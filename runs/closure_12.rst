@@ -120,7 +120,9 @@ tree stage, repaired                +14.4 ps    -1.2 ps       29
 global route, repaired              -18.7 ps    -16.9 ps      35
 detailed route                      -45.2 ps    -20.3 ps      74
 ECO round 1, routed and extracted   -19.1 ps    -8.2 ps       99
-ECO round 2, repaired (estimate)    +21.6 ps    +6.3 ps       15
+ECO round 2, repaired (estimate)    +21.6 ps    +6.3 ps       18
+ECO round 2, routed and extracted   -30.4 ps    +1.5 ps       88
+trim                                +10.4 ps    +1.5 ps       15
 ==================================  ==========  ============  ============
 
 Placement has 42,901 placed cells (7,033.6 um2, 47.37% utilization,
@@ -130,20 +132,121 @@ miss (-45.2 against -71.4 ps) and more hold miss at FF (-20.3 against
 -8.1 ps). The first ECO round left -19.1 ps of setup and -8.2 ps of
 hold at FF on its extraction, against -23.0 and -28.1 ps in ``land14``'s
 first round, with no router violation and no slew or load violation. The
-second round's detailed route started at 02:24 UTC. The routing stages take about twice
-as long on this machine as in earlier rounds (74 minutes for the detailed
-route, and 72 for the first ECO round's).
+routing stages take about twice as long on this machine as in earlier
+rounds (74 minutes for the detailed route, and 72 for the first ECO
+round's).
 
-4. Not run or not met
+The run was in the second round's detailed route when the session that
+started it ended, which stopped it. It was resumed in the same clone and
+build folder at 03:34 UTC on 29 December with ``make signoff
+RECORD=--record ECO_FIRST_ROUND=2``, which starts the ECO stage at its
+second round from the saved ``eco_1.odb`` (the Makefile's resume point);
+the stages ahead of it kept their stamps. The second round's repair gave
+the same figures as in the stopped attempt (+21.6 ps and +6.3 ps), and its
+detailed route ended with no violation after 77.5 minutes. On the route's
+extraction setup was -30.4 ps at SS (TNS -653.2 ps) and hold +1.5 ps at
+FF, with no slew or load violation. The trim kept 195 swaps (clock_slow 32,
+clock_fast 4, setup 159) and left +10.4 ps of setup at SS and +1.5 ps of
+hold at FF; its clock step stopped at a spread of 85.2 ps at SS::
+
+    trim  clock pass 1: spread 102.1 ps at SS, 4 late buffers to SLVT, 28 early buffers to RVT
+    trim  clock pass 2: spread 85.2 ps at SS, 0 late buffers to SLVT, 4 early buffers to RVT
+    trim  clock pass 3: spread 85.2 ps at SS, 0 late buffers to SLVT, 0 early buffers to RVT
+
+The whole sign-off passed; the own skew check failed, and every other step
+passed (floorplan, four-state simulation, scan shift, SLVT and power
+shares, GDS layers, views and their read-back). ``make signoff`` ended rc 2
+at 07:05 UTC, 3 h 31 min after the resume::
+
+    SIGNOFF PASS ivy_sft: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    clock_skew  slow min  496.3 ps  max  581.4 ps  skew   85.2 ps  sinks 8738 of 8738  FAIL, limit 80 ps
+    clock_skew  fast min  312.5 ps  max  392.7 ps  skew   80.3 ps  sinks 8738 of 8738  FAIL, limit 80 ps
+
+Its bench was commit e6bfd99's, without the three new cases, since the
+clone is of that commit.
+
+4. Trim clock step (commit 8a8fe17) and landing run ``land24``
+--------------------------------------------------------------
+
+The latest sinks of ``land23``'s block are the walker's, decide's and
+register block's registers on ``clknet_leaf_12_clk_core_regs`` (579.2 to
+581.4 ps at SS), the earliest is one select register,
+``u_core.u_select.s5_way_record[181]``, on the trunk net
+``clknet_5_25_0_clk_core_regs`` (496.3 ps; the next earliest 508.4 ps).
+Every sink of the leaf buffer (a BUFx24 in LVT) and of its parent
+``clkbuf_cts_long_19`` lay above the earliest arrival plus the step's
+72-ps goal, so both should have taken SLVT. Their grandparent
+``clkbuf_cts_long_18`` had taken SLVT in the first pass and was chosen
+again in each later pass; its swap did nothing, but a chosen parent holds
+its children back for the pass, so the step stopped with no swap. Commit
+8a8fe17 chooses only buffers whose swap changes them.
+
+``land24`` is ``make signoff RECORD=--record ECO_FIRST_ROUND=2`` in a clean
+clone of commit 8a8fe17, at 8 threads on cores 8 to 14, with a build
+folder copied from ``land23``'s without its trim and final files, so that
+it starts at the trim (the stage hashes ahead of the trim are the same at
+both commits). The clock step now took the spread to 77.0 ps at SS; setup
+and hold after the trim equal ``land23``'s::
+
+    trim  clock pass 1: spread 102.1 ps at SS, 4 late buffers to SLVT, 28 early buffers to RVT
+    trim  clock pass 2: spread 85.2 ps at SS, 1 late buffers to SLVT, 4 early buffers to RVT
+    trim  clock pass 3: spread 80.9 ps at SS, 2 late buffers to SLVT, 0 early buffers to RVT
+    trim  clock pass 4: spread 77.0 ps at SS, 0 late buffers to SLVT, 0 early buffers to RVT
+    trim  swaps kept: clock_slow 32 clock_fast 7 setup 159
+    timing  trimmed     18.6 min  setup WNS    10.4 ps TNS       0.0 ps (slow)   179.7 ps (fast)  hold WNS     6.4 ps (slow)     1.5 ps TNS      0.0 ps (fast)
+
+Its final netlist differs from ``land23``'s in the masters of three clock
+buffers. Its own checks all passed::
+
+    clock_skew  slow min  496.3 ps  max  573.3 ps  skew   77.0 ps  sinks 8738 of 8738  PASS, limit 80 ps
+    clock_skew  fast min  312.5 ps  max  390.0 ps  skew   77.6 ps  sinks 8738 of 8738  PASS, limit 80 ps
+    slvt_share  PASS SLVT 10.95% of instances, within 32%
+    power_share  PASS M6 16.95%, M7 26.36% of the tracks to power, within 30%
+    gds_layers  PASS 866529 shapes on 39 layers, none above M7
+    scan_shift  2814 output bits compared, every stage compared after 16 shifts, 0 errors, 0 of them in stages
+
+The floorplan check, the four-state simulation, the views and their
+read-back passed too. Its whole sign-off failed on one check, ``rtl``,
+and passed the other 27::
+
+    FAIL  rtl          3 of 6 items passed, 3387 s
+            fail outputs: 1 of 99 outputs differ from the RTL: dec_valid
+            fail registers: 7581 of 8737 registers' next states differ from the RTL: u_core.u_decide.aged_ways, u_core.s4_kind, u_core.u_walker.retry_index, u_core.retry_select, u_core.buffer_mask and 7576 more
+            fail macros: 24 of 1327 macro inputs differ from the RTL: u_core.u_way_t1_w2.u_key_bank.u_ram/ce_in, ...
+            note: 108 registers of the RTL have no partner: u_front.rst_q, u_core.retry_select[23], u_core.u_egress.valid[7], u_core.s3_idle_limit[2], u_core.s3_idle_limit[1] and 103 more
+    SIGNOFF FAIL ivy_sft (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The RTL is the same at both commits, and ``land23``'s sign-off passed the
+same check on a netlist that differs only in three buffers' threshold
+flavours (7 of 7 items). ``signoff run --only rtl`` on ``land24``'s
+unchanged inputs, in a folder of its own, then passed::
+
+    PASS  rtl          7 of 7 items passed, 342 s
+            note: not a full proof: 16 of 27880 compare points rest on 20000 random cycles (u_core.u_issue.s3_op[73], u_core.u_issue.s3_op[74], u_core.u_issue.s3_op[75] and 13 more)
+
+The failing run's check listed six items where the passing ones list
+seven, and it ran for 55 minutes beside ``land23``'s own checks and a
+``.ci/run``, against 6 minutes alone. The cause was not found; the same
+inputs gave two verdicts. The first sign-off's log and ``rtl`` folder were
+kept outside the repository.
+
+5. Not run or not met
 ---------------------
 
 - ``.ci/run`` passed in a fresh clone with an empty HOME at commit
-  efc6968 in 1,725 s on seven cores beside ``land23``, above the 20-minute
-  aim; ``make start-state`` is a new step of it. Its placement database
-  is byte-identical to ``land23``'s.
-- ``land23`` had not finished when this record was written, so the
-  changed RTL has no sign-off verdict, skew, power or IR figure yet, and
-  the README's table still gives release 1.3's block.
+  efc6968 (1,725 s), 69f393b (2,132 s) and 8a8fe17 (2,549 s, with the new
+  stash-depth step), each on seven cores beside a landing run, above the
+  20-minute aim. Its placement database at efc6968 is byte-identical to
+  ``land23``'s.
+- ``land24``'s whole sign-off failed on ``rtl`` alone, a check that passed
+  alone on the same inputs; a second whole sign-off of its block had not
+  ended when this record was written. No release of the new RTL was made.
+- ``land23`` was resumed at the ECO stage's second round, and ``land24``
+  started at the trim from a copy of its build folder: no block of the new
+  RTL comes from one uninterrupted ``make signoff``.
+- The margins are thin: 3.0 ps of skew at SS and 2.4 ps at FF, 1.5 ps of
+  hold at FF. The earliest sink hangs on a trunk net that no trim swap
+  reaches.
 - Sign-off's bench cannot override parameters; ``make stash-depth`` runs
   the bench at ``STASH_DEPTH`` = 8 (section 2), with no coverage or mutant
   run at that depth and no layout of it.

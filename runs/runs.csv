@@ -126,3 +126,8 @@ place_rtl8_land23,place,2.0,0.0,11.4,,,7033.6,closure_12.rst
 cts_rtl8_land23,cts,14.4,0.0,-1.2,,,,closure_12.rst
 route_rtl8_land23,route,-45.2,-10314.5,-20.3,0,0,,closure_12.rst
 eco_round1_rtl8_land23,eco,-19.1,-396.3,-8.2,,0,,closure_12.rst
+eco_round2_rtl8_land23,eco,-30.4,-653.2,1.5,,0,,closure_12.rst
+trim_rtl8_land23,trim,10.4,0.0,1.5,,,,closure_12.rst
+final_rtl8_land23,final,10.4,0.0,1.5,,0,8335.6,closure_12.rst
+trim_rtl8_land24,trim,10.4,0.0,1.5,,,,closure_12.rst
+final_rtl8_land24,final,10.4,0.0,1.5,,0,8335.6,closure_12.rst

@@ -14,22 +14,38 @@ The block is hardened flat as `ivy_sft` in ASAP7 on a seven-layer stack
 
 ![Routed layout](runs/landing_small.png)
 
-The picture shows the final block of the tenth round's landing run
-(`land17`, one uninterrupted `make signoff` from a clean checkout at commit
-4f6c122, release 1.2) on the frozen outline: key banks in three columns on each side of
-the central logic column, action banks and the path table at the ends,
+The picture shows the final block of landing run `land24`
+(`runs/closure_12.rst`, section 4; commit 8a8fe17, RTL of commit e6bfd99)
+on the frozen outline: key banks in three columns on each side of the
+central logic column, action banks and the path table at the ends,
 descriptor pins on the north edge and decision pins on the south edge.
 `runs/routed.png` is release 1.0's block at 2,400 pixels.
 
 ## Status
 
 The block **is open**. The RTL changed at commits c272b2e and e6bfd99,
-and no layout of the changed RTL has finished a sign-off yet. Landing run
-`land23` (`make signoff` from a clean checkout at commit e6bfd99, 8
-threads, `runs/closure_12.rst`) had reached the ECO stage when this was
-written, with no routing overflow and no router violation; the record
-gives its figures so far. The table below gives release 1.3's block,
-whose RTL precedes those commits.
+and the block of that RTL has been laid out twice (`runs/closure_12.rst`,
+sections 3 and 4):
+
+- Landing run `land23` (`make signoff` in a clean clone of e6bfd99, 8
+  threads, resumed at the ECO stage's second round from its own saved
+  first round after the session that started it ended): **SIGNOFF PASS**
+  (28 passed), setup +10.4 ps at SS, hold +1.5 ps at FF; the own
+  `clk_core` skew check **failed** (85.2 ps at SS, 80.3 ps at FF, limit 80
+  ps), because the trim's clock step stopped early. Its bench was
+  e6bfd99's, without the three new cases.
+- Commit 8a8fe17 mends that step. Landing run `land24` (clean clone of
+  8a8fe17, starting at the trim from `land23`'s ECO database): every own
+  check passed, skew 77.0 ps at SS and 77.6 ps at FF, setup +10.4 ps at SS,
+  hold +1.5 ps at FF, views read back. Its whole sign-off ended **SIGNOFF
+  FAIL** on the `rtl` check alone (27 passed), with 7,581 register
+  differences from an RTL that is unchanged; the same check on the same
+  inputs then passed alone (7 of 7). A second whole sign-off of `land24`'s
+  block had not ended when this was written.
+
+No release was made of the new RTL. The table below gives `land24`'s
+block, and release 1.3 (below) stays the last signed-off block, with both
+defects that c272b2e and e6bfd99 mend.
 
 - Commit c272b2e sets the reset-tree stage of each reset synchronizer
   asynchronously from its pin, so that no logic acts at the first edge
@@ -98,29 +114,33 @@ the SRAMs are estimates.
 |---|---|---|---|
 | Sustained throughput | >= 0.85 descriptors per cycle | 0.921; 0.851 across an epoch change | bench `+test=workload`, `+test=epoch_long`, landing run |
 | Latency without contention | <= 10 cycles | 7 cycles | bench `+test=directed` |
-| Placed instances | about 47,000 | 46,402 at placement; sign-off counts 59,051 placed cells in the final block | `place_rtl6_stash24_m7`; sign-off, landing run |
-| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.1 GHz (909 ps) | +3.8 ps at SS; +132.1 ps at TT, +182.3 ps at FF | sign-off, landing run |
-| Hold, 8 ps | >= 0 | +1.2 ps at FF, +4.0 ps at SS, +5.0 ps at TT | sign-off, landing run |
+| Placed instances | about 47,000 | 42,901 at placement; sign-off counts 57,144 placed cells in the final block | `place_rtl8_land23`; sign-off, landing run |
+| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.1 GHz (909 ps) | +10.4 ps at SS; +127.8 ps at TT, +179.2 ps at FF | sign-off, landing run |
+| Hold, 8 ps | >= 0 | +1.5 ps at FF, +6.4 ps at SS, +8.2 ps at TT | sign-off, landing run |
 | clk_reg | 200 MHz, asynchronous | met | sign-off, landing run |
-| Scan shift mode | 100 MHz, resets held released | setup met (+663.8 ps at SS); hold as in mode func (+1.2 ps at FF) | sign-off, landing run |
+| Scan shift mode | 100 MHz, resets held released | setup met (+642.4 ps at SS); hold as in mode func (+1.5 ps at FF) | sign-off, landing run |
 | Port budgets | 410 ps in, 360 ps out, 2.5 ns register port | in the SDC, accepted by sign-off | sign-off, landing run |
-| Port-register skew | within 5% of the period of the mean | 23.1 ps against 45.5 ps | sign-off, landing run |
+| Port-register skew | within 5% of the period of the mean | 18.8 ps against 45.5 ps | sign-off, landing run |
 | Outline | 361.263 x 120.421 um (43,504 um2) | met | sign-off goal, landing run |
 | Pin sides | north, south, west as specified | pass | `check_floorplan`, landing run |
-| Layers | M1 to M7 only | no GDS shape above M7 (882,877 shapes on 39 layers) | `make gds-layers`, landing run |
+| Layers | M1 to M7 only | no GDS shape above M7 (866,529 shapes on 39 layers) | `make gds-layers`, landing run |
 | Power share of M6 and M7 tracks | <= 30% | 16.95% and 26.36% | `make power-share`, landing run |
-| Power | (recorded) | 111.4 mW at the workload, TT | sign-off, landing run |
-| Static IR drop | <= 3% per rail | 2.11% (14.7 mV) on the worse rail, fed at the M7 supply pins | sign-off, landing run |
-| clk_core skew | <= 80 ps | 79.5 ps at SS, 66.3 ps at FF, met | `scripts/clock_skew.tcl`, landing run |
-| Clock-pin slew at TT | <= 60 ps | 53.4 ps, met | sign-off, landing run |
+| Power | (recorded) | 111.3 mW at the workload, TT | sign-off, landing run |
+| Static IR drop | <= 3% per rail | 2.09% (14.6 mV) on the worse rail, fed at the M7 supply pins | sign-off, landing run |
+| clk_core skew | <= 80 ps | 77.0 ps at SS, 77.6 ps at FF, met | `scripts/clock_skew.tcl`, landing run |
+| Clock-pin slew at TT | <= 60 ps | 48.4 ps, met | sign-off, landing run |
 | Data slew | <= 320 ps | met at every corner | sign-off, landing run |
-| SLVT share | <= 32% of instances | 9.65% on the final block | `make slvt-share`, landing run |
+| SLVT share | <= 32% of instances | 10.95% on the final block | `make slvt-share`, landing run |
 | Global-route overflow, router violations | 0 | 0 and 0 | landing run |
 | DRC, LVS | clean | pass (LVS traces metal to the cells' pins, since the kit has no LVS deck; the DRC deck ran on sign-off's sample of windows) | sign-off, landing run |
+| Netlist against RTL | equivalent | sign-off's `rtl` check failed in the landing run's whole sign-off (7,581 register differences) and passed alone on the same inputs (7 of 7) | sign-off, landing run |
 
-"Landing run" is run `land20` of `runs/closure_11.rst`, section 1 (one
-uninterrupted `make signoff` from a clean checkout at commit 420ae6e,
-release 1.3).
+"Landing run" is run `land24` of `runs/closure_12.rst`, section 4 (`make
+signoff` from a clean checkout at commit 8a8fe17, starting at the trim from
+the ECO database of `land23`, section 3, whose clean checkout was at commit
+e6bfd99 with the same RTL and flow ahead of the trim). Its whole sign-off
+ended SIGNOFF FAIL on the `rtl` check alone. Release 1.3's figures are in
+`runs/closure_11.rst`, section 1.
 
 The known weaknesses are these:
 
@@ -264,8 +284,24 @@ The known weaknesses are these:
   holding `idle_raise`, `reset_core_sweep` and `reset_reg_request` fail,
   as in the default build (`runs/closure_12.rst`). It has no coverage or
   mutant run of its own, and no layout is built at that depth.
-- The margins of release 1.3 are thin: 0.5 ps of skew at SS, 1.2 ps of
-  hold at FF and 3.8 ps of setup at SS. The views' GDS holds no SRAM
+- The margins are thin: on `land24`'s block 3.0 ps of skew at SS and 2.4
+  ps at FF, 1.5 ps of hold at FF and 10.4 ps of setup at SS; on release
+  1.3's, 0.5 ps of skew at SS, 1.2 ps of hold at FF and 3.8 ps of setup at
+  SS. The earliest `clk_core` sink of `land24`'s block is one select
+  register (`u_core.u_select.s5_way_record[181]`) hung on a trunk net
+  (`clknet_5_25_0_clk_core_regs`), 12 ps ahead of the next; no swap of the
+  trim reaches it.
+- Neither block of the new RTL comes from one uninterrupted `make
+  signoff`: `land23` was resumed at the ECO stage's second round from its
+  own saved first round (the stages are repeatable at 8 threads, and the
+  resumed round's repair gave the stopped attempt's figures), and `land24`
+  started at the trim from a copy of `land23`'s build folder.
+- Sign-off's `rtl` check gave two verdicts on the same inputs: in
+  `land24`'s whole sign-off it failed with 3 of 6 items (7,581 registers
+  differing from an unchanged RTL), after 55 minutes beside other runs;
+  run alone it passed 7 of 7 in 6 minutes. The cause is not known.
+  `land23`'s whole sign-off passed it on a netlist that differs only in
+  three buffers' threshold flavours. The views' GDS holds no SRAM
   layout, because the kit has none.
 
 ## Layout of the repository
@@ -330,7 +366,11 @@ min (`runs/closure_8.rst`, section 5). The tenth round's `land17` reached
 the routed block in 1 h 10 min, took 43 and 45 minutes for its ECO
 rounds, 18 minutes for the trim and 16 for the whole sign-off, and ended
 with the views read back after 3 h 26 min (`runs/closure_10.rst`,
-section 7). The trim stage took 8 to 11
+section 7). On this machine the routing stages take about twice as long:
+`land23`'s detailed route took 74 minutes and each ECO round about 100,
+and from the resumed second round to the views read back took 3 h 31 min,
+the whole sign-off 45 minutes of it (`runs/closure_12.rst`, section 3).
+The trim stage took 8 to 11
 minutes (runs `trim9`, `t1`), and the whole sign-off 17 to 30 minutes. `make signoff
 RECORD=--record` also renews `runs/signoff.csv`, the figures that sign-off's
 record check compares (written by `signoff run`, not by hand). `make views`
@@ -364,7 +404,10 @@ commit 255296c (674 s on seven cores), whose code is this round's last.
 `.ci/run` passed in a fresh clone with an empty HOME at commit efc6968
 (1,725 s on seven cores beside landing run `land23`, with the new
 start-state step), and its placement database was byte-identical to
-`land23`'s.
+`land23`'s. It passed at commit 69f393b (2,132 s on seven cores beside
+`land23`) and at commit 8a8fe17 (2,549 s on seven cores beside `land24`,
+with the new stash-depth step), whose code is this round's last; both
+above the 20-minute aim.
 `make function` (bench, coverage, mutants) passed at commit aa65ed5, and
 the landing run's sign-off passed the bench, coverage and mutants again at
 2b33eee.
