@@ -225,10 +225,18 @@ unchanged inputs, in a folder of its own, then passed::
             note: not a full proof: 16 of 27880 compare points rest on 20000 random cycles (u_core.u_issue.s3_op[73], u_core.u_issue.s3_op[74], u_core.u_issue.s3_op[75] and 13 more)
 
 The failing run's check listed six items where the passing ones list
-seven, and it ran for 55 minutes beside ``land23``'s own checks and a
-``.ci/run``, against 6 minutes alone. The cause was not found; the same
-inputs gave two verdicts. The first sign-off's log and ``rtl`` folder were
-kept outside the repository.
+seven. A second whole sign-off of the same block (``make signoff-run
+RECORD=--record ECO_FIRST_ROUND=2`` in the same clone, 08:23 to 09:17 UTC)
+failed ``rtl`` again with the same lines and figures, so the whole run's
+verdict repeats, and differs from the verdict of the check run alone on
+the same files. The RTL and the netlist are the same as in ``land23``'s
+whole sign-off, which passed ``rtl``, except three buffers' threshold
+flavours; what differs between the two whole runs is the clone's commit,
+whose bench holds the three new cases (``design.json``'s runs). In both of
+``land24``'s whole runs ``equiv`` and ``gatesim`` passed. The cause was not
+found in this round, and it is not known whether the check or the block is
+at fault; the block is not signed off. A ``signoff run --release`` started
+beside the second whole run had not ended when this record was written.
 
 5. Not run or not met
 ---------------------
@@ -238,9 +246,9 @@ kept outside the repository.
   stash-depth step), each on seven cores beside a landing run, above the
   20-minute aim. Its placement database at efc6968 is byte-identical to
   ``land23``'s.
-- ``land24``'s whole sign-off failed on ``rtl`` alone, a check that passed
-  alone on the same inputs; a second whole sign-off of its block had not
-  ended when this record was written. No release of the new RTL was made.
+- ``land24``'s whole sign-off failed on ``rtl`` alone, twice with the
+  same figures, a check that passed when run alone on the same inputs.
+  The cause is not known. No release of the new RTL was made.
 - ``land23`` was resumed at the ECO stage's second round, and ``land24``
   started at the trim from a copy of its build folder: no block of the new
   RTL comes from one uninterrupted ``make signoff``.

@@ -39,9 +39,11 @@ sections 3 and 4):
   check passed, skew 77.0 ps at SS and 77.6 ps at FF, setup +10.4 ps at SS,
   hold +1.5 ps at FF, views read back. Its whole sign-off ended **SIGNOFF
   FAIL** on the `rtl` check alone (27 passed), with 7,581 register
-  differences from an RTL that is unchanged; the same check on the same
-  inputs then passed alone (7 of 7). A second whole sign-off of `land24`'s
-  block had not ended when this was written.
+  differences from an RTL that is unchanged; a second whole sign-off
+  failed it again with the same figures, while the check run alone on the
+  same inputs passed (7 of 7). `land23`'s whole sign-off, whose bench
+  lacked the three new cases, passed it on the same RTL. The cause is not
+  known, so the block is not signed off.
 
 No release was made of the new RTL. The table below gives `land24`'s
 block, and release 1.3 (below) stays the last signed-off block, with both
@@ -133,7 +135,7 @@ the SRAMs are estimates.
 | SLVT share | <= 32% of instances | 10.95% on the final block | `make slvt-share`, landing run |
 | Global-route overflow, router violations | 0 | 0 and 0 | landing run |
 | DRC, LVS | clean | pass (LVS traces metal to the cells' pins, since the kit has no LVS deck; the DRC deck ran on sign-off's sample of windows) | sign-off, landing run |
-| Netlist against RTL | equivalent | sign-off's `rtl` check failed in the landing run's whole sign-off (7,581 register differences) and passed alone on the same inputs (7 of 7) | sign-off, landing run |
+| Netlist against RTL | equivalent | sign-off's `rtl` check failed in both whole sign-offs of the landing run's block (7,581 register differences) and passed alone on the same inputs (7 of 7); not met | sign-off, landing run |
 
 "Landing run" is run `land24` of `runs/closure_12.rst`, section 4 (`make
 signoff` from a clean checkout at commit 8a8fe17, starting at the trim from
@@ -296,12 +298,14 @@ The known weaknesses are these:
   own saved first round (the stages are repeatable at 8 threads, and the
   resumed round's repair gave the stopped attempt's figures), and `land24`
   started at the trim from a copy of `land23`'s build folder.
-- Sign-off's `rtl` check gave two verdicts on the same inputs: in
-  `land24`'s whole sign-off it failed with 3 of 6 items (7,581 registers
-  differing from an unchanged RTL), after 55 minutes beside other runs;
-  run alone it passed 7 of 7 in 6 minutes. The cause is not known.
-  `land23`'s whole sign-off passed it on a netlist that differs only in
-  three buffers' threshold flavours. The views' GDS holds no SRAM
+- Sign-off's `rtl` check fails in both whole sign-offs of `land24`'s block
+  with 3 of 6 items (7,581 registers differing from an unchanged RTL), and
+  passes 7 of 7 when run alone (`signoff run --only rtl`) on the same
+  files. `land23`'s whole sign-off, at a commit whose bench lacks the three
+  new cases, passed it on a netlist that differs only in three buffers'
+  threshold flavours; `equiv` and `gatesim` pass in every run. The cause
+  is not known, and it is not known whether the check or the block is at
+  fault. The views' GDS holds no SRAM
   layout, because the kit has none.
 
 ## Layout of the repository
