@@ -235,8 +235,10 @@ flavours; what differs between the two whole runs is the clone's commit,
 whose bench holds the three new cases (``design.json``'s runs). In both of
 ``land24``'s whole runs ``equiv`` and ``gatesim`` passed. The cause was not
 found in this round, and it is not known whether the check or the block is
-at fault; the block is not signed off. A ``signoff run --release`` started
-beside the second whole run had not ended when this record was written.
+at fault; the block is not signed off. ``signoff run --release`` on the
+same block, started beside the second whole run, ended the same way::
+
+    SIGNOFF FAIL ivy_sft (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
 
 5. Not run or not met
 ---------------------

@@ -42,8 +42,9 @@ sections 3 and 4):
   differences from an RTL that is unchanged; a second whole sign-off
   failed it again with the same figures, while the check run alone on the
   same inputs passed (7 of 7). `land23`'s whole sign-off, whose bench
-  lacked the three new cases, passed it on the same RTL. The cause is not
-  known, so the block is not signed off.
+  lacked the three new cases, passed it on the same RTL. `signoff run
+  --release` on `land24`'s block also failed on `rtl` alone (28 passed).
+  The cause is not known, so the block is not signed off.
 
 No release was made of the new RTL. The table below gives `land24`'s
 block, and release 1.3 (below) stays the last signed-off block, with both
