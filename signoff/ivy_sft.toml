@@ -5,6 +5,10 @@
 include = "signoff/ivy_sft.limits.toml"
 design  = "design.json"
 
+# A whole run shares the machine among every check, and the rtl check's
+# register pairing then takes up to 40 minutes, against 2 to 12 alone
+patience = 3
+
 # ------------------------------------------------------------------------------
 # Built views
 # ------------------------------------------------------------------------------
