@@ -10,32 +10,43 @@ a seven-layer stack (M1 to M7), and the chip carries 32 copies of it, one per
 port pipe. Its function, ports and registers are specified in *Ivy-SFT Flow
 Table: Specification* and *Ivy-SFT Flow Table: Interface*.
 
-The RTL changed after release 1.3, at commits c272b2e and e6bfd99, which
-set the reset stages asynchronously with their reset pins and keep an idle
-limit beside ``IDLE_EPOCHS`` (*Ivy-SFT Flow Table: Specification*, sections
-4 and 6). Section 3 (Resets) describes that RTL. Its block, the final
-block of run ``land24`` (*Closure, twelfth round*, section 4), passed every
-own check, with a ``clk_core`` spread of 77.0 ps at SS and 77.6 ps at FF,
-setup +10.4 ps at SS and hold +1.5 ps at FF, but it has no passing
-sign-off yet and no release. The figures below are release 1.3's unless a
-row names another run.
+These notes describe release 1.4, the final block of run ``land24``
+(*Closure, twelfth round*, section 4). The previous release, 1.3, was the
+final block of run ``land20`` at commit 420ae6e. Its RTL has two defects,
+which commits c272b2e and e6bfd99 mend by setting the reset stages
+asynchronously with their reset pins and by keeping an idle limit beside
+``IDLE_EPOCHS`` (*Ivy-SFT Flow Table: Specification*, sections 4 and 6, and
+*Closure, twelfth round*, section 1). Section 3 (Resets) describes the
+mended RTL.
 
-Release 1.3 passes sign-off and the project's own checks. These notes
-describe the block of release 1.3, the final block of run ``land20``, built
-by one uninterrupted ``make signoff RECORD=--record`` at 8 threads from a
-clean checkout at commit 420ae6e. Its whole sign-off ended SIGNOFF PASS.
-The release run that follows it is recorded in *Release 1.3 run*. It
-passed 29 checks, and the checks frozen, antenna, rebuilt, levels
-and faults do not apply. The own ``clk_core`` skew check passes with
-a spread of 79.5 ps at SS against the 80-ps target and 66.3 ps at FF
-(sections 2 and 9). The previous release, 1.2, was the final block of run
-``land17`` at commit 4f6c122. Its sign-off passed, but its ``clk_core``
-spread of 91.3 ps at SS missed the target (*Release 1.2 run*). A figure
-measured on a layout is given with the name of its run.
+The block of release 1.4 was built in two runs and does not come from one
+uninterrupted ``make signoff``. Run ``land23`` is ``make signoff`` in a
+clean clone of commit e6bfd99 at 8 threads, resumed at the ECO stage's
+second round from its own saved first round (*Closure, twelfth round*,
+section 3). The stages up to and including the ECO stage come from
+``land23``. Run ``land24`` is ``make signoff RECORD=--record
+ECO_FIRST_ROUND=2`` in a clean clone of commit 8a8fe17. It started at the
+trim from a copy of ``land23``'s build folder, because the stage inputs
+ahead of the trim are identical at both commits. The trim, the final stage
+with its fill, the GDS and the views are ``land24``'s.
+
+The whole sign-off of the block is run ``so24`` (*Closure, twelfth round*,
+section 5), ``make signoff RECORD=--record ECO_FIRST_ROUND=2`` in a clean
+clone of commit ff3b18c on ``land24``'s build folder. It had nothing to
+rebuild, since ff3b18c only adds ``patience = 3`` to the sign-off
+configuration. Sign-off ended SIGNOFF PASS with 28 checks passed, and the
+checks frozen, antenna, rebuilt, levels, faults and record do not apply.
+Every own check passed, and the views of ``land24`` were read back. The own
+``clk_core`` skew check passes with a spread of 77.0 ps at SS and 77.6 ps at
+FF against the 80-ps target (sections 2 and 9). The release run that follows
+it is recorded in *Release 1.4 run*. It passed 29 checks, and the checks
+frozen, antenna, rebuilt, levels and faults do not apply. A figure measured on a layout is given
+with the name of the run that built the layout, so the figures that run
+``so24`` measured on the final block of run ``land24`` are named ``land24``.
 
 The pin and strap placement follows the grid re-placement (*Power grid
 sizing for the strap-end feed*, section 4), whose power grid the flow still
-builds. The final block of run ``land20`` is floorplanned on the frozen
+builds. The final block of run ``land24`` is floorplanned on the frozen
 outline below and carries the 266 supply shapes of that grid. Its LEF gives
 the pin and strap positions.
 
@@ -46,19 +57,19 @@ Item                            Value                                           
 ==============================  ===============================================  ==========================
 Die                             361.263 x 120.421 um (3:1), fixed at RTL freeze
 Core                            359.100 x 117.720 um at (1.080, 1.080) um
-Layers                          M1 to M7, 882,877 GDS shapes on 39 layers,       ``land20``
+Layers                          M1 to M7, 866,529 GDS shapes on 39 layers,       ``land24``
                                 none above M7
-Signal pins                     335, on M5 (north, south) and M4 (west, east)    ``land20``
-Supply pins                     266 M7 shapes at the strap ends, north and       ``land20``
+Signal pins                     335, on M5 (north, south) and M4 (west, east)    ``land24``
+Supply pins                     266 M7 shapes at the strap ends, north and       ``land24``
                                 south
 ``clk_core``                    1.1 GHz (0.909 ns), 10 ns in mode ``shift``
 ``clk_reg``                     200 MHz (5.0 ns), asynchronous, 10 ns in mode
                                 ``shift``
 Supply                          0.70 V (TT), 0.63 V at the SS timing corner
-Power                           111.4 mW at the sustained workload, TT           ``land20``
-Static IR drop of the block     14.7 mV (2.11%) on VDD, 12.8 mV (1.82%) on VSS   ``land20``
+Power                           111.3 mW at the sustained workload, TT           ``land24``
+Static IR drop of the block     14.6 mV (2.09%) on VDD, 13.0 mV (1.85%) on VSS   ``land24``
 Scan                            8 chains on ``clk_core``, 1 on ``clk_reg``
-Hand-off views                  GDS, LEF, Liberty at SS, TT and FF, netlist,     ``land20``
+Hand-off views                  GDS, LEF, Liberty at SS, TT and FF, netlist,     ``land24``
                                 SPEF, SDC (section 8), all read back
 ==============================  ===============================================  ==========================
 
@@ -73,7 +84,7 @@ ports of a side are spread evenly over the routing tracks of one span, in
 the order given. The order runs from west to east on the north and south
 edges and from south to north on the west and east edges, and buses start
 at bit 0. Coordinates are measured from the lower-left die corner in the
-LEF of the final block of run ``land20``.
+LEF of the final block of run ``land24``.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +165,7 @@ flip-flop and macro clock pins must stay within 80 ps at every corner.
 
 The insertion delay from each clock pin to its sinks is given below, as the
 earliest and latest sink arrival on the routed block with extracted wires.
-The ``clk_core`` rows are from the own skew check, over 8,729 sinks (8,716
+The ``clk_core`` rows are from the own skew check, over 8,738 sinks (8,725
 flip-flops and 13 SRAM clock pins). The ``clk_reg`` rows are from the
 latency report of the final stage on the same block (rising edge), over the
 91 sinks of that clock.
@@ -162,26 +173,22 @@ latency report of the final stage on the same block (rising edge), over the
 ============  ======  ==========  ==========  ========  ==============================
 Clock         Corner  Earliest    Latest      Spread    Run
 ============  ======  ==========  ==========  ========  ==============================
-``clk_core``  SS      439.4 ps    518.9 ps    79.5 ps   ``land20``
-``clk_core``  FF      264.4 ps    330.7 ps    66.3 ps   ``land20``
-``clk_reg``   SS      57.3 ps     75.6 ps     18.3 ps   ``land20``
-``clk_reg``   FF      34.8 ps     46.4 ps     11.7 ps   ``land20``
+``clk_core``  SS      496.3 ps    573.3 ps    77.0 ps   ``land24``
+``clk_core``  FF      312.5 ps    390.0 ps    77.6 ps   ``land24``
+``clk_reg``   SS      57.4 ps     75.3 ps     17.9 ps   ``land24``
+``clk_reg``   FF      34.5 ps     46.3 ps     11.8 ps   ``land24``
 ============  ======  ==========  ==========  ========  ==============================
 
-The ``clk_core`` spread meets the 80-ps target at both corners, at SS by
-0.5 ps. At both corners the latest sinks are stash entry registers below
-the clock gate of ``u_core.u_stash.g_entry[16]``. They hang on the gate's
-leaf ``clknet_4_6_0_u_core.u_stash.g_entry[16].gated_clk`` and on the two
-leaves that the ECO stage split off below the same buffer
-(``clknet_eco_2_split_0`` and ``clknet_eco_2_split_1``). At SS the earliest
-are the ungated walker retry and select victim registers on
-``clknet_leaf_197_clk_core_regs``, and the select ``s4_op`` and ``s5_op``
-registers on ``clknet_leaf_196_clk_core_regs`` follow 3.1 ps behind them.
-At FF the earliest are the egress data registers on
-``clknet_leaf_241_clk_core_regs``, and the select way-record registers on
-``clknet_leaf_143_clk_core_regs`` follow 0.3 ps behind. The routed tree
-spreads 100.0 ps at SS. The trim stage brings it to 79.5 ps by giving the
-buffers above the late sinks their SLVT twins and those above the early
+The ``clk_core`` spread meets the 80-ps target by 3.0 ps at SS and by
+2.4 ps at FF. At both corners the latest sinks are walker, decide and
+register-block registers on the leaf ``clknet_leaf_12_clk_core_regs``, and
+the earliest is the select register ``u_core.u_select.s5_way_record[181]``
+on the trunk net ``clknet_5_25_0_clk_core_regs``. At SS the counter
+registers of ``u_reg_block.g_counter[6]`` follow 12.1 ps behind it. At FF
+the issue ``s3_op`` registers below the issue clock gate and the counter
+registers of ``u_reg_block.g_counter[7]`` follow 4.2 ps behind. The routed
+tree spreads 102.1 ps at SS. The trim stage brings it to 77.0 ps by giving
+the buffers above the late sinks their SLVT twins and those above the early
 sinks their RVT twins (*Ivy-SFT Flow Table: Specification*, section 8,
 item 9). The margin is discussed in section 9. The latency report
 gives the earliest sink at its early arrival, with on-chip variation, so the
@@ -270,12 +277,12 @@ hold check. The direct clear of ``desc_ready``, ``dec_valid`` and
 delay, so that the outputs fall within a cycle of their clock. Mode
 ``shift`` times no reset path (section 4.2).
 
-The reset pins reach the synchronizers and the core clear register with no
-delay chain between, and the final block of run ``land20`` contains none.
+On the final block of run ``land24`` each reset pin reaches its reset
+synchronizers through one input buffer, with no delay chain between.
 Mode ``shift`` holds both resets released (high) by case analysis, so no
 recovery or removal is timed against the tester's edge, which moves a pin
-with no delay (section 4.2). In mode ``func`` recovery at the core reset
-synchronizer met with 317.2 ps to spare at SS on that block.
+with no delay (section 4.2). In mode ``func`` recovery at the tree stage of
+the core reset synchronizer met with 235.3 ps to spare at SS on that block.
 
 Test modes
 ==========
@@ -321,30 +328,31 @@ stages of the two handshake synchronizers are not on a chain.
 
 Each stage inverts, because the scan flip-flop (SDFH) shifts from SI to QN.
 A pattern therefore leaves ``scan_out[k]`` inverted once for each stage,
-and inverted overall when the chain length is odd. The chain lengths of run
-``land20``, as stitched at its placement, are listed below.
+and inverted overall when the chain length is odd. The chain lengths of the
+final block of run ``land24``, as stitched at the placement of run
+``land23``, are listed below.
 
 =====  ============  ==========================
-Chain  Clock         ``land20``
+Chain  Clock         ``land24``
 =====  ============  ==========================
-0      ``clk_core``  1,089
-1      ``clk_core``  1,089
-2      ``clk_core``  1,089
-3      ``clk_core``  1,089
-4      ``clk_core``  1,089
-5      ``clk_core``  1,089
-6      ``clk_core``  1,089
+0      ``clk_core``  1,090
+1      ``clk_core``  1,090
+2      ``clk_core``  1,090
+3      ``clk_core``  1,090
+4      ``clk_core``  1,090
+5      ``clk_core``  1,090
+6      ``clk_core``  1,090
 7      ``clk_core``  1,090
-8      ``clk_reg``   86
-Sum                  8,799
+8      ``clk_reg``   84
+Sum                  8,804
 =====  ============  ==========================
 
 The lengths and the order of the stages change with each placement. Test
 patterns must be built from the chain file of the delivered layout, which
 the flow writes at placement (``build/flow/scan_chains.txt``, one line per
 stage from ``scan_in`` to ``scan_out``). On the final block of run
-``land20`` the scan-shift check shifted patterns through all nine
-chains with their listed lengths and inversions, compared 2,819 output bits
+``land24`` the scan-shift check shifted patterns through all nine
+chains with their listed lengths and inversions, compared 2,814 output bits
 and found no error.
 
 Port budgets
@@ -403,21 +411,22 @@ clock of its chain or port, which is ``clk_reg`` for the register port,
 Results on the routed block
 ---------------------------
 
-On the final block of run ``land20`` sign-off accepted both constraint
-files and every port budget at all three corners. In mode ``func`` setup is
-met at every corner, with 3.8 ps to spare at SS, 132.1 ps at TT and
-182.3 ps at FF. The worst path at SS runs from a read data output of the
-key-bank SRAM ``u_core.u_way_t0_w1.u_key_bank.u_ram`` into the select
-register ``u_core.u_select.s5_parity_error``, so its slack is an estimate.
-At TT and FF the worst paths start from the 410-ps input budget of the port
-``dec_ready`` and end in egress registers. Hold is met in both modes at
-every corner, with 4.0 ps to spare at SS, 5.0 ps at TT and 1.2 ps at FF,
-and the worst hold paths are scan shifts between stash entries. Mode
-``shift`` met setup with 663.8 ps to spare at SS and timed no reset path.
-The ``clk_core`` port registers spread 23.1 ps about their mean at SS,
-against 45.5 ps, and none of the 701 registers is over the limit at any
-corner. Paths through the SRAM macros are estimates, because the macros
-have typical-only models.
+In run ``so24`` sign-off accepted both constraint files and every port
+budget at all three corners on the final block of run ``land24``. In mode
+``func`` setup is met at every corner, with 10.4 ps to spare at SS, 127.8 ps
+at TT and 179.2 ps at FF. The worst path at SS runs from the stash register
+``u_core.u_stash.entry[242]`` into the select register
+``u_core.u_select.s5_side_flags[12]``. At TT and FF the worst paths start
+from the 410-ps input budget of the port ``dec_ready`` and end in egress
+registers. Hold is met in both modes at every corner, with 6.4 ps to spare
+at SS, 8.2 ps at TT and 1.5 ps at FF, and the worst hold paths are scan
+shifts. At SS and TT the worst path runs from a select register into the
+write buffer, and at FF it runs between two stash entries. Mode ``shift``
+met setup with 642.4 ps to spare at SS and timed no reset path. The
+``clk_core`` port registers spread 18.8 ps about their mean at SS, against
+45.5 ps, and none of the 701 registers is over the limit at any corner.
+Paths through the SRAM macros are estimates, because the macros have
+typical-only models.
 
 Supply
 ======
@@ -432,7 +441,7 @@ shapes at both ends of each M7 strap. Each shape is 0.544 um wide and
 1.08 um long and is flush with the die edge. The straps alternate VSS and
 VDD, 2.7 um apart, so that a pair repeats every 5.4 um.
 
-The strap centres of the final block of run ``land20`` are listed below,
+The strap centres of the final block of run ``land24`` are listed below,
 measured from the west die edge. They are those of the grid re-placement.
 The same positions hold on the north and south edges, and the LEF of the
 delivered layout is the reference for them.
@@ -445,7 +454,7 @@ VDD    5.78 + 5.4 k um, k = 0 to 65        66      132
 Sum                                        133     266
 =====  ==================================  ======  ======
 
-The LEF of run ``land20`` carries these 266 shapes, 67 VSS and 66 VDD on
+The LEF of run ``land24`` carries these 266 shapes, 67 VSS and 66 VDD on
 each of the north and south edges.
 
 Joining the chip grid
@@ -463,8 +472,8 @@ the sign-off figures is given below.
 Quantity                                             VDD       VSS       Run
 ===================================================  ========  ========  ======================
 Limit, 3% of 0.70 V                                  21.0 mV   21.0 mV
-Block, from the strap ends to the cells              14.7 mV   12.8 mV   ``land20``
-Chip, from the supply to the strap ends              6.3 mV    8.2 mV    ``land20``
+Block, from the strap ends to the cells              14.6 mV   13.0 mV   ``land24``
+Chip, from the supply to the strap ends              6.4 mV    8.0 mV    ``land24``
 ===================================================  ========  ========  ======================
 
 The chip grid must meet the requirements below at the block's supply pins.
@@ -475,11 +484,11 @@ The chip grid must meet the requirements below at the block's supply pins.
   has not been analysed.
 * At each shape, VDD must stay within the chip's share of 0.70 V and VSS
   within its share of 0 V at TT while the block draws its full current.
-  The shares above are those of run ``land20``.
+  The shares above are those of run ``land24``.
 * Each rail must carry the block's current, 159 mA at 0.70 V for the
-  111.4 mW of the sustained workload (run ``land20``). The IR analysis loads
+  111.3 mW of the sustained workload (run ``land24``). The IR analysis loads
   every instance with its power from the power check, the 13 SRAMs
-  included, so the drop above is for that current. The SRAMs draw 91.7 mW
+  included, so the drop above is for that current. The SRAMs draw 91.6 mW
   together. The power of each SRAM alone was not measured on this block.
 
 Metal layers
@@ -487,7 +496,7 @@ Metal layers
 
 The block uses every layer from M1 to M7, as listed below. Signals route on
 M2 to M7 and clocks on M4 to M7. The power shares are those of the own
-check on run ``land20``.
+check on run ``land24``.
 
 =====  ====================================================================
 Layer  Use in the block
@@ -505,8 +514,8 @@ M7     signals and clocks, straps of 0.544 um in pairs every 5.4 um to both
        long edges (26.36% of the tracks), supply pins at the strap ends
 =====  ====================================================================
 
-In the global routing of run ``land20`` signals used 4.01% of the M7
-resources and 33.62% of the M6 resources. The abstract is written with every
+In the global routing of run ``land23`` signals used 4.14% of the M7
+resources and 33.33% of the M6 resources. The abstract is written with every
 occupied layer turned into an obstruction over the whole die, so M1 to M7
 are all blocked above the block. The chip routes around the block, not over
 it, and reaches the signal pins and the supply shapes only from outside the
@@ -517,8 +526,8 @@ Hand-off views
 
 ``make views`` writes the views below into ``build/views/`` from the final
 database, and none of them is committed. The set on hand was written by
-``make signoff`` from the final block of run ``land20``, whose sign-off
-passed.
+the ``make signoff`` of run ``land24`` from its final block, and run
+``so24`` read it back after the whole sign-off of that block had passed.
 
 .. list-table::
    :header-rows: 1
@@ -566,11 +575,11 @@ fails on any error: OpenROAD reads the LEF and the three Liberty files and
 links the netlist, the netlist is timed at SS with its SPEF in both modes,
 and its worst setup slack in mode ``func`` must match the sign-off report
 of the same block within 1 ps, and KLayout reads the GDS. Its log is
-``views_check.log`` in the views folder. On run ``land20`` every view was
-read back, and the worst setup slack was 3.8 ps in both the views and the
-sign-off report.
+``views_check.log`` in the views folder. In run ``so24`` every view of run
+``land24`` was read back, and the worst setup slack was 10.4 ps in both the
+views and the sign-off report.
 
-The leakage of each Liberty view of run ``land20`` and its mean
+The leakage of each Liberty view of run ``land24`` and its mean
 clock-to-output delay are listed below. The mean is taken over the 108
 outputs, from the rise delay of each output's clock arc at the first load
 point of its table, which is 1.44 fF for every output but ``scan_out[8]``
@@ -579,29 +588,29 @@ point of its table, which is 1.44 fF for every output but ``scan_out[8]``
 ======  ==========  ========================
 Corner  Leakage     Mean clock-to-output
 ======  ==========  ========================
-SS      2.4337 mW   419.9 ps
-TT      1.7761 mW   311.9 ps
-FF      1.7367 mW   250.2 ps
+SS      2.4730 mW   478.5 ps
+TT      1.7840 mW   358.8 ps
+FF      1.7421 mW   290.5 ps
 ======  ==========  ========================
 
 The constraint sources are ``flow/constraints/ivy_sft_func.sdc`` and
 ``flow/constraints/ivy_sft_shift.sdc``, which source the sign-off tool's
 port-budget script (``/opt/signoff/sdc.tcl``). The whole sign-off of
-release 1.3's block leaves no item open, and ``signoff/pending`` is empty.
+release 1.4's block (run ``so24``) leaves no item open, and
+``signoff/pending`` is empty.
 
 Known limits
 ============
 
 The limits below hold for the views on hand.
 
-* Sign-off and the own checks pass on the final block of run ``land20``,
-  but three margins are thin. The ``clk_core`` spread at SS is 79.5 ps,
-  0.5 ps under the 80-ps target, setup at SS has 3.8 ps to spare and hold
-  at FF 1.2 ps. The latest sinks still sit below the tree stage's delay
-  buffers on the branch of the stash gate ``g_entry[16]``. The path from
-  the root to that branch also feeds sinks that are not late, so the target
-  is met by the trim's threshold swaps on the routed tree (section 2), not
-  by the tree as built.
+* Sign-off and the own checks pass on the final block of run ``land24``,
+  but three margins are thin. The ``clk_core`` spread is 77.0 ps at SS and
+  77.6 ps at FF, 3.0 ps and 2.4 ps under the 80-ps target, and hold at FF
+  has 1.5 ps to spare. The target is met by the trim's threshold swaps on
+  the routed tree (section 2), not by the tree as built. The earliest sink
+  hangs on the trunk net ``clknet_5_25_0_clk_core_regs``, which no trim
+  swap reaches.
 * The table gives its first ``TABLE_FULL`` at 1,303 flows in the testbench
   run ``+test=full``, short of the 1,500-flow shard that a slice should
   own. *Ivy-SFT Flow Table: Specification*, section 3.5, gives the cause and

@@ -233,14 +233,80 @@ the same files. The RTL and the netlist are the same as in ``land23``'s
 whole sign-off, which passed ``rtl``, except three buffers' threshold
 flavours; what differs between the two whole runs is the clone's commit,
 whose bench holds the three new cases (``design.json``'s runs). In both of
-``land24``'s whole runs ``equiv`` and ``gatesim`` passed. The cause was not
-found in this round, and it is not known whether the check or the block is
-at fault; the block is not signed off. ``signoff run --release`` on the
-same block, started beside the second whole run, ended the same way::
+``land24``'s whole runs ``equiv`` and ``gatesim`` passed. Section 5 traces
+the failure to the time that the check's first phase takes. ``signoff run
+--release`` on the same block, started beside the second whole run, ended
+the same way::
 
     SIGNOFF FAIL ivy_sft (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
 
-5. Not run or not met
+5. The ``rtl`` verdict of the whole run and ``so24``
+----------------------------------------------------
+
+Every run below used ``land24``'s unchanged files (clean clone of commit
+8a8fe17 on its build folder), each with its own ``--out``. The check
+passed 7 of 7 in every partial run, whichever checks ran beside it:
+
+=====================================  ==========  =========
+``signoff run --only``                 ``rtl``     Seconds
+=====================================  ==========  =========
+``bench,rtl``                          pass        358
+``equiv,rtl``                          pass        356
+``mutants,rtl`` (cores 1 to 14)        pass        322
+``design,rtl``                         pass        321
+``lock,rtl``                           pass        325
+``gatesim,rtl``                        pass        343
+``size,structure,crossings,rtl``       pass        326
+``rtl``, one core with 8 busy loops    pass        3,168
+=====================================  ==========  =========
+
+So no other check's output changes the verdict, and a slow machine alone
+does not either. What differs is the time that the check's first phase
+takes, from its reading of the RTL (``read_slang-written``) to its second
+reading (``read_slang-optimised``), as the folders' times show:
+
+=======================================================  ===========  =======
+Run                                                      First phase  ``rtl``
+=======================================================  ===========  =======
+``--only rtl`` (``land24``'s files)                      2 min        pass
+``--only rtl`` on one shared core                        15 min       pass
+``so24`` whole run, machine to itself                    21 min       pass
+``land23`` whole run                                     34 min       pass
+``land24`` second whole run, beside the release run      39 min       fail
+``land24`` first whole run, beside ``.ci/run``           43 min       fail
+=======================================================  ===========  =======
+
+Both failing runs shared the machine with another full job, and both
+gave exactly the same figures, which points to a time-out in the pairing
+that ends in a fixed fallback rather than to a race. Commit ff3b18c sets
+``patience = 3`` in the sign-off configuration, which multiplies the
+time-outs of every tool of the check.
+
+``so24`` is ``make signoff RECORD=--record ECO_FIRST_ROUND=2`` in a clean
+clone of commit ff3b18c on ``land24``'s build folder, at 8 threads on
+cores 1 to 14, 16:14 to 17:05 UTC on 29 December. Every flow stage was up
+to date, so it ran the whole sign-off, the own checks and the views::
+
+    PASS  rtl          7 of 7 items passed, 1506 s
+    SIGNOFF PASS ivy_sft: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    clock_skew  PASS clk_core skew 77.0 ps (slow), 77.6 ps (fast) within 80 ps
+    signoff: 6 passed, 0 failed
+
+Its figures equal those of ``land24``'s failing runs in every other check
+(setup +10.4 ps at SS, hold +1.5 ps at FF, IR drop 2.09%, 111.3 mW).
+``so24`` ran with the machine to itself, so it does not show on its own
+that ``patience`` and not the lighter load made the difference.
+
+``signoff run --release`` in the same clone (17:00 to 17:39 UTC, cores 1
+to 14, first phase of ``rtl`` 19 minutes) passed, with the record check
+against the figures that ``so24`` had written, and the block is release
+1.4 (*Release 1.4 run*)::
+
+    PASS  rtl          7 of 7 items passed, 1424 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ivy_sft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+6. Not run or not met
 ---------------------
 
 - ``.ci/run`` passed in a fresh clone with an empty HOME at commit
@@ -248,9 +314,10 @@ same block, started beside the second whole run, ended the same way::
   stash-depth step), each on seven cores beside a landing run, above the
   20-minute aim. Its placement database at efc6968 is byte-identical to
   ``land23``'s.
-- ``land24``'s whole sign-off failed on ``rtl`` alone, twice with the
-  same figures, a check that passed when run alone on the same inputs.
-  The cause is not known. No release of the new RTL was made.
+- ``rtl``'s verdict follows the length of its first phase, so a whole
+  sign-off beside another full job can fail on a block that passes. It
+  was not tried whether ``patience = 3`` holds under such a load; whole
+  runs are started with the machine to themselves.
 - ``land23`` was resumed at the ECO stage's second round, and ``land24``
   started at the trim from a copy of its build folder: no block of the new
   RTL comes from one uninterrupted ``make signoff``.

@@ -131,3 +131,4 @@ trim_rtl8_land23,trim,10.4,0.0,1.5,,,,closure_12.rst
 final_rtl8_land23,final,10.4,0.0,1.5,,0,8335.6,closure_12.rst
 trim_rtl8_land24,trim,10.4,0.0,1.5,,,,closure_12.rst
 final_rtl8_land24,final,10.4,0.0,1.5,,0,8335.6,closure_12.rst
+signoff_rtl8_so24,signoff,10.4,0.0,1.5,,0,8335.6,closure_12.rst

@@ -23,32 +23,27 @@ descriptor pins on the north edge and decision pins on the south edge.
 
 ## Status
 
-The block **is open**. The RTL changed at commits c272b2e and e6bfd99,
-and the block of that RTL has been laid out twice (`runs/closure_12.rst`,
-sections 3 and 4):
+The block **is signed off as release 1.4** (`runs/release_1_4.rst`), the
+first block of the RTL of commits c272b2e and e6bfd99:
 
-- Landing run `land23` (`make signoff` in a clean clone of e6bfd99, 8
-  threads, resumed at the ECO stage's second round from its own saved
-  first round after the session that started it ended): **SIGNOFF PASS**
-  (28 passed), setup +10.4 ps at SS, hold +1.5 ps at FF; the own
-  `clk_core` skew check **failed** (85.2 ps at SS, 80.3 ps at FF, limit 80
-  ps), because the trim's clock step stopped early. Its bench was
-  e6bfd99's, without the three new cases.
-- Commit 8a8fe17 mends that step. Landing run `land24` (clean clone of
-  8a8fe17, starting at the trim from `land23`'s ECO database): every own
-  check passed, skew 77.0 ps at SS and 77.6 ps at FF, setup +10.4 ps at SS,
-  hold +1.5 ps at FF, views read back. Its whole sign-off ended **SIGNOFF
-  FAIL** on the `rtl` check alone (27 passed), with 7,581 register
-  differences from an RTL that is unchanged; a second whole sign-off
-  failed it again with the same figures, while the check run alone on the
-  same inputs passed (7 of 7). `land23`'s whole sign-off, whose bench
-  lacked the three new cases, passed it on the same RTL. `signoff run
-  --release` on `land24`'s block also failed on `rtl` alone (28 passed).
-  The cause is not known, so the block is not signed off.
-
-No release was made of the new RTL. The table below gives `land24`'s
-block, and release 1.3 (below) stays the last signed-off block, with both
-defects that c272b2e and e6bfd99 mend.
+- Its stages up to the ECO stage come from landing run `land23` (`make
+  signoff` in a clean clone of e6bfd99 at 8 threads, resumed at the ECO
+  stage's second round from its own saved first round), and its trim,
+  fill, GDS and views from landing run `land24` (clean clone of 8a8fe17,
+  starting at the trim from `land23`'s ECO database), `runs/closure_12.rst`,
+  sections 3 and 4.
+- Run `so24` (section 5) is `make signoff RECORD=--record
+  ECO_FIRST_ROUND=2` on that build folder in a clean clone of commit
+  ff3b18c. It rebuilt nothing and passed every step: **SIGNOFF PASS** (28
+  passed), every own check (`clk_core` skew 77.0 ps at SS and 77.6 ps at
+  FF), the views and their read-back. `signoff run --release` then ended
+  **SIGNOFF PASS** (29 passed). `runs/signoff.csv` holds its figures.
+- `land24`'s earlier whole sign-offs failed on the `rtl` check alone with
+  7,581 false register differences, while the check passed alone on the
+  same files. Its verdict follows the time that its first phase (register
+  pairing) takes: 34 minutes or less passed, 39 and 43 minutes (beside
+  another full job) failed. Commit ff3b18c sets `patience = 3` in the
+  sign-off configuration.
 
 - Commit c272b2e sets the reset-tree stage of each reset synchronizer
   asynchronously from its pin, so that no logic acts at the first edge
@@ -69,7 +64,7 @@ defects that c272b2e and e6bfd99 mend.
   `make start-state` runs `+test=directed` from 20 random start-up states
   with assertions on from time 0.
 
-Release 1.3 (`runs/release_1_3.rst`) is the block of landing run `land20`
+Release 1.3 (`runs/release_1_3.rst`), the previous release, is the block of landing run `land20`
 (`runs/closure_11.rst`, commit 420ae6e, RTL before c272b2e): `make
 signoff` ended **SIGNOFF PASS** (28 passed) with every own check passing,
 setup +3.8 ps at SS, hold +1.2 ps at FF and `clk_core` skew 79.5 ps at SS
@@ -136,14 +131,14 @@ the SRAMs are estimates.
 | SLVT share | <= 32% of instances | 10.95% on the final block | `make slvt-share`, landing run |
 | Global-route overflow, router violations | 0 | 0 and 0 | landing run |
 | DRC, LVS | clean | pass (LVS traces metal to the cells' pins, since the kit has no LVS deck; the DRC deck ran on sign-off's sample of windows) | sign-off, landing run |
-| Netlist against RTL | equivalent | sign-off's `rtl` check failed in both whole sign-offs of the landing run's block (7,581 register differences) and passed alone on the same inputs (7 of 7); not met | sign-off, landing run |
+| Netlist against RTL | equivalent | proved but for 16 of 27,880 compare points, which passed 64 random runs of 20,000 cycles (`rtl`, 7 of 7) | sign-off, landing run |
 
-"Landing run" is run `land24` of `runs/closure_12.rst`, section 4 (`make
-signoff` from a clean checkout at commit 8a8fe17, starting at the trim from
-the ECO database of `land23`, section 3, whose clean checkout was at commit
-e6bfd99 with the same RTL and flow ahead of the trim). Its whole sign-off
-ended SIGNOFF FAIL on the `rtl` check alone. Release 1.3's figures are in
-`runs/closure_11.rst`, section 1.
+"Landing run" is the final block of run `land24` of `runs/closure_12.rst`,
+section 4 (`make signoff` from a clean checkout at commit 8a8fe17, starting
+at the trim from the ECO database of `land23`, section 3, whose clean
+checkout was at commit e6bfd99 with the same RTL and flow ahead of the
+trim), and "sign-off" on it is run `so24` at commit ff3b18c (section 5).
+Release 1.3's figures are in `runs/closure_11.rst`, section 1.
 
 The known weaknesses are these:
 
@@ -299,14 +294,13 @@ The known weaknesses are these:
   own saved first round (the stages are repeatable at 8 threads, and the
   resumed round's repair gave the stopped attempt's figures), and `land24`
   started at the trim from a copy of `land23`'s build folder.
-- Sign-off's `rtl` check fails in both whole sign-offs of `land24`'s block
-  with 3 of 6 items (7,581 registers differing from an unchanged RTL), and
-  passes 7 of 7 when run alone (`signoff run --only rtl`) on the same
-  files. `land23`'s whole sign-off, at a commit whose bench lacks the three
-  new cases, passed it on a netlist that differs only in three buffers'
-  threshold flavours; `equiv` and `gatesim` pass in every run. The cause
-  is not known, and it is not known whether the check or the block is at
-  fault. The views' GDS holds no SRAM
+- Sign-off's `rtl` check gives a false FAIL (thousands of register
+  differences) when its register pairing runs for too long, as in two
+  whole sign-offs of `land24`'s block beside another full job
+  (`runs/closure_12.rst`, section 5). `patience = 3` (commit ff3b18c) was
+  in force only in runs that had the machine to themselves, so it is not
+  shown to hold under such a load; start whole sign-offs on an otherwise
+  idle machine. The views' GDS holds no SRAM
   layout, because the kit has none.
 
 ## Layout of the repository
