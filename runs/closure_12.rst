@@ -233,8 +233,8 @@ the same files. The RTL and the netlist are the same as in ``land23``'s
 whole sign-off, which passed ``rtl``, except three buffers' threshold
 flavours; what differs between the two whole runs is the clone's commit,
 whose bench holds the three new cases (``design.json``'s runs). In both of
-``land24``'s whole runs ``equiv`` and ``gatesim`` passed. Section 5 traces
-the failure to the time that the check's first phase takes. ``signoff run
+``land24``'s whole runs ``equiv`` and ``gatesim`` passed. Section 5 gives
+what was found later. ``signoff run
 --release`` on the same block, started beside the second whole run, ended
 the same way::
 
@@ -261,26 +261,31 @@ passed 7 of 7 in every partial run, whichever checks ran beside it:
 =====================================  ==========  =========
 
 So no other check's output changes the verdict, and a slow machine alone
-does not either. What differs is the time that the check's first phase
-takes, from its reading of the RTL (``read_slang-written``) to its second
-reading (``read_slang-optimised``), as the folders' times show:
+does not either. The check's first phase, from its reading of the RTL
+(``read_slang-written``) to its second reading (``read_slang-optimised``),
+took these times, as the folders' times show:
 
 =======================================================  ===========  =======
 Run                                                      First phase  ``rtl``
 =======================================================  ===========  =======
 ``--only rtl`` (``land24``'s files)                      2 min        pass
 ``--only rtl`` on one shared core                        15 min       pass
-``so24`` whole run, machine to itself                    21 min       pass
+``so24`` whole run                                       21 min       pass
 ``land23`` whole run                                     34 min       pass
 ``land24`` second whole run, beside the release run      39 min       fail
 ``land24`` first whole run, beside ``.ci/run``           43 min       fail
+``--only rtl`` on one core with 35 busy loops            46 min       not ended
 =======================================================  ===========  =======
 
-Both failing runs shared the machine with another full job, and both
-gave exactly the same figures, which points to a time-out in the pairing
-that ends in a fixed fallback rather than to a race. Commit ff3b18c sets
-``patience = 3`` in the sign-off configuration, which multiplies the
-time-outs of every tool of the check.
+Both failing runs shared the machine with another full job that also ran
+``signoff`` on this design, and both gave exactly the same figures. The
+last run of the table, started without ``patience``, had not ended when
+this round closed, but it built the same proof problem as the passing
+runs (``abc.aig`` of 59,190 bytes, against 59,231 in the failing runs).
+The length of the first phase alone therefore does not explain the
+failure, and its cause is not established. Commit ff3b18c sets
+``patience = 3`` in the sign-off configuration, which gives every tool of
+the check three times its time-outs.
 
 ``so24`` is ``make signoff RECORD=--record ECO_FIRST_ROUND=2`` in a clean
 clone of commit ff3b18c on ``land24``'s build folder, at 8 threads on
@@ -294,8 +299,9 @@ to date, so it ran the whole sign-off, the own checks and the views::
 
 Its figures equal those of ``land24``'s failing runs in every other check
 (setup +10.4 ps at SS, hold +1.5 ps at FF, IR drop 2.09%, 111.3 mW).
-``so24`` ran with the machine to itself, so it does not show on its own
-that ``patience`` and not the lighter load made the difference.
+The only job beside ``so24`` was the one-core run of the table, so
+``so24`` does not show that ``patience`` and not the lighter load made the
+difference.
 
 ``signoff run --release`` in the same clone (17:00 to 17:39 UTC, cores 1
 to 14, first phase of ``rtl`` 19 minutes) passed, with the record check
@@ -314,10 +320,11 @@ against the figures that ``so24`` had written, and the block is release
   stash-depth step), each on seven cores beside a landing run, above the
   20-minute aim. Its placement database at efc6968 is byte-identical to
   ``land23``'s.
-- ``rtl``'s verdict follows the length of its first phase, so a whole
-  sign-off beside another full job can fail on a block that passes. It
-  was not tried whether ``patience = 3`` holds under such a load; whole
-  runs are started with the machine to themselves.
+- The cause of ``rtl``'s false failure in two whole runs beside another
+  full job is not established. The verdict on the same files differed
+  between runs, and no run since ``patience = 3`` has had such a job
+  beside it. Whole sign-offs should be started on an otherwise idle
+  machine.
 - ``land23`` was resumed at the ECO stage's second round, and ``land24``
   started at the trim from a copy of its build folder: no block of the new
   RTL comes from one uninterrupted ``make signoff``.

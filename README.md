@@ -38,12 +38,15 @@ first block of the RTL of commits c272b2e and e6bfd99:
   passed), every own check (`clk_core` skew 77.0 ps at SS and 77.6 ps at
   FF), the views and their read-back. `signoff run --release` then ended
   **SIGNOFF PASS** (29 passed). `runs/signoff.csv` holds its figures.
-- `land24`'s earlier whole sign-offs failed on the `rtl` check alone with
-  7,581 false register differences, while the check passed alone on the
-  same files. Its verdict follows the time that its first phase (register
-  pairing) takes: 34 minutes or less passed, 39 and 43 minutes (beside
-  another full job) failed. Commit ff3b18c sets `patience = 3` in the
-  sign-off configuration.
+- `land24`'s two earlier whole sign-offs, each beside another full job
+  that also ran `signoff` on this design, failed on the `rtl` check alone
+  with 7,581 false register differences, while the check passed on the
+  same files in every partial run. The cause is not established. Commit
+  ff3b18c sets `patience = 3` in the sign-off configuration, since the
+  check's first phase took 39 to 43 minutes in those runs.
+- The mended RTL went through a new run of the flow, not through an ECO on
+  the frozen database. No earlier functional patch or metal-change script
+  exists, so none stays outside the build.
 
 - Commit c272b2e sets the reset-tree stage of each reset synchronizer
   asynchronously from its pin, so that no logic acts at the first edge
@@ -294,13 +297,12 @@ The known weaknesses are these:
   own saved first round (the stages are repeatable at 8 threads, and the
   resumed round's repair gave the stopped attempt's figures), and `land24`
   started at the trim from a copy of `land23`'s build folder.
-- Sign-off's `rtl` check gives a false FAIL (thousands of register
-  differences) when its register pairing runs for too long, as in two
-  whole sign-offs of `land24`'s block beside another full job
-  (`runs/closure_12.rst`, section 5). `patience = 3` (commit ff3b18c) was
-  in force only in runs that had the machine to themselves, so it is not
-  shown to hold under such a load; start whole sign-offs on an otherwise
-  idle machine. The views' GDS holds no SRAM
+- Sign-off's `rtl` check gave a false FAIL (thousands of register
+  differences) in two whole sign-offs of `land24`'s block, each beside
+  another full job, and passed on the same files in every other run
+  (`runs/closure_12.rst`, section 5). The cause is not established, and
+  it is not shown that `patience = 3` (commit ff3b18c) prevents it; start
+  whole sign-offs on an otherwise idle machine. The views' GDS holds no SRAM
   layout, because the kit has none.
 
 ## Layout of the repository
@@ -405,8 +407,9 @@ commit 255296c (674 s on seven cores), whose code is this round's last.
 start-state step), and its placement database was byte-identical to
 `land23`'s. It passed at commit 69f393b (2,132 s on seven cores beside
 `land23`) and at commit 8a8fe17 (2,549 s on seven cores beside `land24`,
-with the new stash-depth step), whose code is this round's last; both
-above the 20-minute aim.
+with the new stash-depth step); both above the 20-minute aim. It passed
+at commit 50a04d6 (2,039 s on fourteen cores, release 1.4's records),
+whose code is this round's last.
 `make function` (bench, coverage, mutants) passed at commit aa65ed5, and
 the landing run's sign-off passed the bench, coverage and mutants again at
 2b33eee.
