@@ -47,25 +47,21 @@ first block of the RTL of commits c272b2e and e6bfd99:
 - The mended RTL went through a new run of the flow, not through an ECO on
   the frozen database. No earlier functional patch or metal-change script
   exists, so none stays outside the build.
-
-- Commit c272b2e sets the reset-tree stage of each reset synchronizer
-  asynchronously from its pin, so that no logic acts at the first edge
-  after a reset pin falls (the register port accepted a request while
-  `rst_reg_n` was low, or completed one while `rst_core_n` was low and
-  lost the write to the clear). It also keeps an idle limit in use beside
-  `IDLE_EPOCHS`: a lower write applies at once and a raise steps in by one
-  at each epoch advance, so a raise never makes an idle entry live again
-  beside a newer entry of its flow (the specification's aging section).
-- Commit e6bfd99 sets the core register block's reset stage with the core
-  reset, so the core performs no register access while `rst_core_n` is low.
-- The bench runs `+test=idle_stash`, `+test=reset_core` and
-  `+test=reset_reg` now also run `idle_raise`, `reset_core_sweep` and
-  `reset_reg_request`. Each of the three fails on the RTL before c272b2e
-  (an assertion of at most one live place per flow; 17 of 67 writes
-  acknowledged in the core reset and lost; 46 of 80 writes raised and
-  withdrawn inside a register reset performed) and passes after it.
-  `make start-state` runs `+test=directed` from 20 random start-up states
-  with assertions on from time 0.
+- Each reset synchronizer's reset-tree stage is set asynchronously by its
+  pin (commit c272b2e), and the core register block's reset stage is set
+  with the core reset (commit e6bfd99). So no `clk_reg` logic accepts or
+  completes a register request at an edge while its reset pin is low, and
+  the core performs no register access while `rst_core_n` is low
+  (*Ivy-SFT Flow Table: Specification*, section 6).
+- The idle limit in use follows `IDLE_EPOCHS` as the specification's aging
+  section (section 4) states: a lower write applies at once, and a raise
+  steps in by one at each epoch advance, so a raise never makes an idle
+  entry live again beside a newer entry of its flow (commit c272b2e).
+- The bench cases `idle_raise`, `reset_core_sweep` and `reset_reg_request`
+  cover these, in the bench runs `+test=idle_stash,idle_raise`,
+  `+test=reset_core,reset_core_sweep` and `+test=reset_reg,reset_reg_request`,
+  and `make start-state` runs `+test=directed` from 20 random start-up
+  states with assertions on from time 0.
 
 Release 1.3 (`runs/release_1_3.rst`), the previous release, is the block of landing run `land20`
 (`runs/closure_11.rst`, commit 420ae6e, RTL before c272b2e): `make
@@ -78,7 +74,6 @@ e6bfd99 mend.
 Release 1.2 (`runs/release_1_2.rst`) is `land17`'s block: `signoff run
 --release` on it ended **SIGNOFF PASS** (29 passed), the first release
 whose sign-off passed, with the own skew check failing (91.3 ps at SS).
-The integration notes describe release 1.3.
 
 Run `p21` (`runs/closure_10.rst`, section 6), a preview of commit 6ba1b01
 on the ECO database that every landing run of this flow builds (the
