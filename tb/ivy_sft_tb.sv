@@ -1596,6 +1596,23 @@ module ivy_sft_tb;
     end
   endtask
 
+  // Touches every flow of keys at its recorded hop once in each gap cycles,
+  // with the status polled, until the epoch reaches last
+  task automatic touch_until(ref logic [103:0] keys [$], input int last, input int gap);
+    polling = 1;
+    fork
+      poll_status();
+      begin
+        while (epoch_floor < last) begin
+          foreach (keys[i]) send(forward(keys[i], 2, 0, recorded_instance(keys[i], 0)));
+          repeat (gap) @(posedge clk_core);
+        end
+        drain();
+        polling = 0;
+      end
+    join
+  endtask
+
   // ==========================================================================
   // Epoch advance against ops in flight
   // ==========================================================================
@@ -1887,18 +1904,7 @@ module ivy_sft_tb;
       if (stashed.size() == 0) fail("stash retry setup left no flow in the stash");
       read_status(status, epoch);
       start  = epoch;
-      polling = 1;
-      fork
-        poll_status();
-        begin
-          while (epoch_floor < start + 6) begin
-            foreach (stashed[i]) send(forward(stashed[i], 2, 0, recorded_instance(stashed[i], 0)));
-            repeat (60) @(posedge clk_core);
-          end
-          drain();
-          polling = 0;
-        end
-      join
+      touch_until(stashed, start + 6, 60);
       read_status(status, epoch);
       if (status[12:8] != 0)
         fail($sformatf("STASH_COUNT %0d after six epochs with free ways for every stash entry", status[12:8]));
@@ -1924,6 +1930,67 @@ module ivy_sft_tb;
 
     stash_retry_round_robin();
     walker_meets_refresh();
+    aged_out_count();
+  endtask
+
+  // CNT_AGED_OUT counts each way and each stash entry that a walker step
+  // invalidates, one each. After a core reset the counter reads 0. Flows
+  // then stand alone in their bucket pairs, and a full bucket pair sends its
+  // chain ends to the stash. The six bank flows of that pair are touched in
+  // every epoch, so no stash retry finds a free way, and no other op writes
+  // over an idle entry. Every other entry turns idle at IDLE_EPOCHS = 2 and
+  // is swept before the epoch after that advance, so the counter must read
+  // the number of single flows plus the stash entries, exactly.
+  localparam int AGED_SINGLES = 20;
+  localparam int AGED_STASHED = 4;
+
+  task automatic aged_out_count();
+    logic [103:0] pair [$];
+    logic [103:0] held [$];
+    logic [103:0] singles [$];
+    logic [31:0]  status;
+    logic [31:0]  value;
+    int           a;
+    int           b;
+    int           start;
+    int           epoch;
+
+    $display("CASE aged_out_count");
+    pulse_core_reset(700);
+    after_core_reset("aged out setup");
+    expect_register(ADDRESS_COUNTERS + 16'd10, 32'h0, "CNT_AGED_OUT after a core reset");
+    write_idle_epochs(2);
+    a = 128 + $urandom_range(127);
+    b = 128 + $urandom_range(127);
+    fill_pair(a, b, pair, 6 + AGED_STASHED);
+    for (int i = 0; i < AGED_SINGLES; i++) begin
+      singles.push_back(new_key(5 * i, 5 * i + 2));
+      send(forward(singles[i], 2, 0, 10'(i)));
+    end
+    settle("aged out setup");
+    foreach (pair[i]) begin
+      send(forward(pair[i], 2, 0, recorded_instance(pair[i], 0)));
+      drain();
+      if (!last_decision.location[11]) held.push_back(pair[i]);
+    end
+    read_status(status, start);
+    if (held.size() != 6 || status[12:8] != AGED_STASHED)
+      fail($sformatf("aged out setup: %0d flows of the full pair in banks and STASH_COUNT %0d, 6 and %0d expected",
+                     held.size(), status[12:8], AGED_STASHED));
+
+    write_epoch_cycles(600);
+    touch_until(held, start + 4, 100);
+    write_epoch_cycles(EPOCH_CYCLES_RESET);
+    read_status(status, epoch);
+    if (status[12:8] != 0)
+      fail($sformatf("aged out: STASH_COUNT %0d after every stash entry turned idle and a full sweep", status[12:8]));
+    reg_read(ADDRESS_COUNTERS + 16'd10, value);
+    if (value != AGED_SINGLES + AGED_STASHED)
+      fail($sformatf("aged out: CNT_AGED_OUT reads %0d after %0d bank and %0d stash entries turned idle and were swept",
+                     value, AGED_SINGLES, AGED_STASHED));
+    foreach (held[i]) send(forward(held[i], 2, 0, recorded_instance(held[i], 0)));
+    drain();
+    $display("CASE aged_out_count epochs %0d to %0d, CNT_AGED_OUT %0d", start, epoch, value);
   endtask
 
   // Retries alternate with sweep steps and take the valid stash entries in
