@@ -62,6 +62,13 @@ first block of the RTL of commits c272b2e and e6bfd99:
   `+test=reset_core,reset_core_sweep` and `+test=reset_reg,reset_reg_request`,
   and `make start-state` runs `+test=directed` from 20 random start-up
   states with assertions on from time 0.
+- The bench case `aged_out_count`, at the end of the run `+test=aging`,
+  reads `CNT_AGED_OUT` as 0 after a core reset and as exactly 24 once 20
+  lone flows and 4 stash entries have turned idle and been swept, while
+  the six bank flows of the stash entries' bucket pair stay live (commit
+  5c253ec). Release 1.4's sign-off ran the bench before this case; the RTL
+  and the layout are unchanged, and `make function` (bench 16 of 16,
+  coverage, mutants) and `make stash-depth` (12 of 12) pass at 5c253ec.
 
 Release 1.3 (`runs/release_1_3.rst`), the previous release, is the block of landing run `land20`
 (`runs/closure_11.rst`, commit 420ae6e, RTL before c272b2e): `make
