@@ -411,7 +411,8 @@ start-state step), and its placement database was byte-identical to
 `land23`) and at commit 8a8fe17 (2,549 s on seven cores beside `land24`,
 with the new stash-depth step); both above the 20-minute aim. It passed
 at commit 50a04d6 (2,039 s on fourteen cores, release 1.4's records),
-whose code is this round's last.
+and at commit 9a95d07 (1,190 s with the machine's fifteen cores to
+itself, the bench case `aged_out_count`), whose code is this round's last.
 `make function` (bench, coverage, mutants) passed at commit aa65ed5, and
 the landing run's sign-off passed the bench, coverage and mutants again at
 2b33eee.
